@@ -164,7 +164,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.hash
 $(FLOW_DIR)/6_final_report.hash: $(FLOW_DIR)/6_final.odb flow/final_report.tcl flow/clock_report.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/reports/final_timing.rpt: $(FLOW_DIR)/6_final_report.hash
-	$(call run,6_final_report,$(OPENROAD) -no_init -exit flow/final_report.tcl)
+	$(call run,6_final_report,env MODE=func $(OPENROAD) -no_init -exit flow/final_report.tcl)
+	$(call run,6_final_report_shift,env MODE=shift $(OPENROAD) -no_init -exit flow/final_report.tcl)
 	$(call run,6_final_summary,$(KLAYOUT_PYTHON) flow/summary.py $(FLOW_DIR))
 
 $(FLOW_DIR)/6_final_picture.hash: $(FLOW_DIR)/6_final.odb flow/picture.py FORCE

@@ -50,3 +50,10 @@ set_input_delay {*}$chan_outside -max $clk_budget $chan_inputs
 set_input_delay {*}$chan_outside -min 0.0 $chan_inputs
 set_output_delay {*}$chan_outside -max $clk_budget $chan_outputs
 set_output_delay {*}$chan_outside -min 0.0 $chan_outputs
+
+# SCAN CLOCK CROSSINGS
+# No chain crosses between the two scan clocks, so their paths carry no shifted data.
+# Those paths end on functional inputs that shift mode deselects, and they keep their
+# setup bound but no hold check.
+set_false_path -hold -from [get_clocks scan_chan_clk] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks scan_chan_clk]

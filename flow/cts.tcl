@@ -8,8 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on its own macro tree at an arrival of its
-# choosing. They leave the net now and join the register tree afterwards at a point
-# that clocks them early by the SRAM offset.
+# choosing. They leave the net now and get a branch of their own once the registers'
+# tree is built.
 set sram_pins {}
 foreach inst [macro_insts] {
   foreach iterm [$inst getITerms] {
@@ -30,9 +30,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -distance_between_buffers $clock_buffer_distance
 
 # FEED
-# The clock pins sit at the southwest corner and the tree roots in the middle of the
-# band. Repeaters a fixed distance apart carry the clock along an L from the pin, the
-# first right beside it.
+# The clock pins sit at the southwest corner, far from most of the tree. Repeaters a
+# fixed distance apart carry the clock along an L from the pin towards the roots that
+# the tree builder placed, the first right beside the pin.
 proc insert_feed {port} {
   global block dbu clock_feed_distance clock_root_buffer
   set net [[$block findBTerm $port] getNet]
@@ -68,7 +68,7 @@ proc insert_feed {port} {
     }
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location $location \
-      -buffer_name ${port}_feed$i -net_name ${port}_feed$i
+      -buffer_name ${port}_feed$i -net_name ${port}_feed${i}_net
     foreach inst [$block getInsts] {
       if {[string match ${port}_feed$i* [$inst getName]]} { set net [[$inst findITerm X] getNet] }
     }
@@ -85,9 +85,16 @@ set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
 
+# LONG WIRES
+# The tree builder leaves single wires of up to 1.6 mm between its roots and the first
+# branches, and into the far end of channel M. Repeated, they cost a little insertion
+# delay and take about 60 ps off the skew.
+repair_clock_nets -max_wire_length $clock_max_wire
+estimate_parasitics -placement
+
 # UNGATED PADDING
 # Gated registers see the clock gate's delay, so the ungated register tree is padded at
-# its top with buffers until its mean arrival matches theirs.
+# its top.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -108,15 +115,40 @@ proc clock_path {iterm} {
   }
 }
 
+# Buffers that also carry the clock to a gate.
+proc shared_buffers {} {
+  global block
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    while {1} {
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} break
+      set driver [[net_driver $net] getInst]
+      if {[dict exists $shared $driver] || [string match sg13g2_slgcp* [[$driver getMaster] getName]]} break
+      dict set shared $driver 1
+      set iterm [$driver findITerm A]
+    }
+  }
+  return $shared
+}
+
 proc ungated_split {} {
   set gated {}
   set ungated {}
   set top ""
+  set shared [shared_buffers]
   dict for {pin corners} [dict get [register_latencies] clk] {
     set path [clock_path [sta::sta_to_db_pin $pin]]
     if {[llength $path]} {
       lappend ungated [dict get $corners slow]
-      set top [lindex $path [llength [dict get $::feeds clk]]]
+      foreach inst $path {
+        if {![dict exists $shared $inst]} {
+          set top $inst
+          break
+        }
+      }
     } else {
       lappend gated [dict get $corners slow]
     }
@@ -124,54 +156,43 @@ proc ungated_split {} {
   return [list [expr {[mean $gated] * 1e9}] [expr {[mean $ungated] * 1e9}] $top]
 }
 
+proc register_skew {} {
+  set values {}
+  dict for {pin corners} [dict get [register_latencies] clk] {
+    lappend values [dict get $corners slow]
+  }
+  return [expr {([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) * 1e9}]
+}
+
+# Buffers go in one at a time while they lower the skew at the slow corner; the ungated
+# tree's own spread makes a full match of the means too much.
 for {set pad 0} {$pad < 4} {incr pad} {
   lassign [ungated_split] gated ungated top
-  puts [format "mean arrival at the slow corner: gated %.3f ns, ungated %.3f ns" $gated $ungated]
-  if {$gated - $ungated < $clock_pad_step} break
+  set skew [register_skew]
+  puts [format "mean arrival at the slow corner: gated %.3f ns, ungated %.3f ns, skew %.3f ns" $gated $ungated $skew]
+  if {$ungated >= $gated} break
   lassign [[$top findITerm A] getAvgXY] found x y
   insert_buffer -load_pins [get_pins "[$top getName]/A"] -buffer_cell $clock_root_buffer \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_ungated_pad$pad -net_name clk_ungated_pad$pad
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_ungated_pad$pad -net_name clk_ungated_pad${pad}_net
   estimate_parasitics -placement
-}
-
-# SRAM TAPS
-# Each SRAM gets a buffer beside its clock pins, fed from a net of the ungated tree whose
-# arrival puts the pins early by sram_clock_offset against the registers' mean at the
-# slow corner. A net further than sram_tap_repeat away feeds the buffer through a
-# repeater halfway. Stage delays are first estimated and then measured, and a tap that
-# lands outside the tolerance is chosen again. The tolerance is kept inside the window
-# (0.25 to 0.45 ns) to leave room for routing.
-proc ungated_tree_nets {port} {
-  global block
-  set found {}
-  set queue [list [[$block findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match *_sram_clock* [$inst getName]]} continue
-      set out [[$inst findITerm X] getNet]
-      if {$out eq "NULL"} continue
-      lappend found $out
-      lappend queue $out
-    }
+  if {[register_skew] < $skew} continue
+  set added [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] clk_ungated_pad$pad*]
+  if {[llength $added] == 1} {
+    remove_buffers [lindex $added 0]
+    estimate_parasitics -placement
   }
-  return $found
+  break
 }
 
-proc sink_count {net} {
-  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-}
-
+# SRAM BRANCH
+# The SRAMs get a branch of their own from the end of the feed, so that their clock
+# wires load no register branch. Each SRAM is reached by a chain of repeaters along an
+# L, first north or south in the band, then along its channel, and ends in a buffer
+# just outside the halo in front of its pins. Delay buffers then put every SRAM
+# sram_clock_offset ahead of the registers' mean at the slow corner: a common chain at
+# the root for the earliest, and a few more at the start of each branch.
 proc slow_latency {pin} {
-  set arrival [pin_latency $pin clk]
-  return [expr {[dict get $arrival slow] * 1e9}]
-}
-
-proc driver_latency {net} {
-  return [slow_latency [get_pins "[[[net_driver $net] getInst] getName]/X"]]
+  return [expr {[dict get [pin_latency $pin clk] slow] * 1e9}]
 }
 
 proc register_mean {corner} {
@@ -182,140 +203,162 @@ proc register_mean {corner} {
   return [expr {[mean $values] * 1e9}]
 }
 
-proc tap_distance {net location} {
-  global dbu
+proc sram_early {} {
+  global sram_pins
+  set mean [register_mean slow]
+  set early {}
+  dict for {inst pins} $sram_pins {
+    dict set early $inst [expr {$mean - [slow_latency [get_pins "[$inst getName]/[lindex $pins 0 0]"]]}]
+  }
+  return $early
+}
+
+proc sram_report {title} {
+  puts "$title: SRAMs early by [join [lmap value [dict values [sram_early]] { format %.3f $value }] { }] ns"
+}
+
+# A clock buffer at a location in um, driven from a net; returns its output net.
+proc clock_buffer {name master location input} {
+  global block dbu
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign $location x y
-  lassign [[net_driver $net] getAvgXY] found dx dy
-  return [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
 }
 
-# Expected arrival through a tap: about 0.1 ns for each mm of wire on top of the stages.
-proc tap_arrival {net location stage_delay} {
-  global sram_tap_repeat
-  set distance [tap_distance $net $location]
-  set stages [expr {$distance > $sram_tap_repeat ? 2 : 1}]
-  return [expr {[driver_latency $net] + $stages * $stage_delay + 1e-4 * $distance}]
-}
 
-# The tap for one SRAM: the net whose expected arrival comes nearest the target, among
-# nets with room for one more sink within reach.
-proc choose_tap {location target stage_delay exclude} {
-  global sram_tap_reach
-  set best ""
-  set best_score 1e9
-  foreach net [ungated_tree_nets clk] {
-    if {$net in $exclude || [sink_count $net] >= 8} continue
-    set distance [tap_distance $net $location]
-    if {$distance > $sram_tap_reach} continue
-    set score [expr {abs([tap_arrival $net $location $stage_delay] - $target) + 2e-5 * $distance}]
-    if {$score < $best_score} {
-      set best $net
-      set best_score $score
-    }
-  }
-  return $best
-}
-
-proc connect_tap {buffer net location} {
-  global block dbu sram_tap_repeat sram_tap_buffer
-  if {[tap_distance $net $location] <= $sram_tap_repeat} {
-    [$buffer findITerm A] connect $net
-    return
-  }
-  set name "[$buffer getName]_repeater"
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] $name]
-  lassign [[net_driver $net] getAvgXY] found dx dy
-  lassign $location x y
-  $repeater setLocation [expr {($dx + $x) / 2}] [expr {($dy + $y) / 2}]
-  $repeater setPlacementStatus PLACED
-  [$repeater findITerm A] connect $net
-  set middle [odb::dbNet_create $block $name]
-  $middle setSigType CLOCK
-  [$repeater findITerm X] connect $middle
-  [$buffer findITerm A] connect $middle
-}
-
-# The tree net that feeds a tap, through its repeater if it has one.
-proc tap_source {buffer} {
-  global block
-  set net [[$buffer findITerm A] getNet]
-  set driver [[net_driver $net] getInst]
-  if {[string match *_sram_clock_repeater [$driver getName]]} {
-    return [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
-proc disconnect_tap {buffer} {
-  global block
-  set net [[$buffer findITerm A] getNet]
-  set driver [[net_driver $net] getInst]
-  [$buffer findITerm A] disconnect
-  if {[string match *_sram_clock_repeater [$driver getName]]} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
+# Delay buffers in series at a location, between a driver's net and the given loads.
+proc delay_chain {name count location loads} {
+  set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins $pins -buffer_cell $::clock_root_buffer -location $location \
+      -buffer_name ${name}_$i -net_name ${name}_${i}_net
   }
 }
 
-set mean [register_mean slow]
-set target [expr {$mean - $sram_clock_offset}]
-puts [format "register mean latency %.3f ns at the slow corner, SRAM target %.3f ns" $mean $target]
-set taps {}
+if {[llength [dict get $feeds clk]]} {
+  lassign [lindex [dict get $feeds clk] end] root_location feed_name
+  set feed_net [$block findNet $feed_name]
+} else {
+  set feed_net [[$block findBTerm clk] getNet]
+  set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set root_location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {double([[$block getCoreArea] yMin]) / $dbu + 2.0}]]
+}
+set root_net [clock_buffer sram_clock_root $clock_root_buffer $root_location $feed_net]
+lassign $root_location root_x root_y
+
+# Ten SRAMs exceed the fanout limit of 8, so the root drives a west and an east group.
+set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+foreach side {west east} {
+  set group_net($side) [clock_buffer sram_clock_$side $clock_root_buffer $root_location $root_net]
+}
+
+set branches {}
 dict for {inst pins} $sram_pins {
-  set first [$inst findITerm [lindex $pins 0 0]]
-  lassign [$first getAvgXY] found x y
-  set name "[lindex [split [$inst getName] .] 0]_sram_clock"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_tap_buffer] $name]
-  $buffer setLocation $x [expr {$y + ([$inst getOrient] eq "MX" ? 4 * $dbu : -4 * $dbu - [[$buffer getMaster] getHeight])}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  set name [lindex [split [$inst getName] .] 0]_clock
+  lassign [lmap value [lrange [[$inst findITerm [lindex $pins 0 0]] getAvgXY] 1 2] { expr {double($value) / $dbu} }] pin_x pin_y
+  set box [$inst getBBox]
+  set below [expr {abs($pin_y - double([$box yMin]) / $dbu) < 1.0}]
+  set end_y [expr {$pin_y + ($below ? -1 : 1) * ($macro_halo + 5.0)}]
+  set length [expr {abs($end_y - $root_y) + abs($pin_x - $root_x)}]
+  set stages [expr {max(1, int(ceil($length / $sram_repeat_distance)))}]
+  set net $group_net([expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 > $core_middle ? "east" : "west"}])
+  for {set i 1} {$i < $stages} {incr i} {
+    set along [expr {$i * $length / $stages}]
+    set rise [expr {abs($end_y - $root_y)}]
+    if {$along <= $rise} {
+      set location [list $root_x [expr {$root_y + ($end_y > $root_y ? $along : -$along)}]]
+    } else {
+      set location [list [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($along - $rise)}] $end_y]
+    }
+    set net [clock_buffer ${name}_repeater$i $clock_root_buffer $location $net]
+  }
+  set net [clock_buffer $name $sram_clock_buffer [list $pin_x $end_y] $net]
   foreach pin $pins {
     [$inst findITerm [lindex $pin 0]] connect $net
   }
-  dict set taps $inst [list $buffer [list $x $y] $sram_stage_delay {}]
+  dict set branches $inst ${name}_repeater1
+  if {$stages == 1} { dict set branches $inst $name }
 }
-for {set round 0} {$round < 8} {incr round} {
-  dict for {inst tap} $taps {
-    lassign $tap buffer location stage_delay tried
-    if {[[$buffer findITerm A] getNet] ne "NULL"} continue
-    set net [choose_tap $location $target $stage_delay $tried]
-    if {$net eq ""} { stop "no clock tap within reach of [$inst getName]" }
-    connect_tap $buffer $net $location
-    dict set taps $inst [list $buffer $location $stage_delay [concat $tried [list $net]]]
+estimate_parasitics -placement
+sram_report "SRAM branches"
+
+# Root: the earliest SRAM's excess, less the tolerance, in root delay buffers.
+set pad_delay $sram_pad_delay
+set excess [expr {[tcl::mathfunc::min {*}[dict values [sram_early]]] - $sram_clock_offset + $sram_clock_tolerance / 2}]
+set count [expr {max(0, int(floor($excess / $pad_delay)))}]
+set root_loads [lsearch -all -inline -not [$root_net getITerms] [net_driver $root_net]]
+delay_chain sram_clock_root_delay $count $root_location $root_loads
+estimate_parasitics -placement
+sram_report "root delayed by $count buffers"
+
+# Branches: each SRAM's remaining excess, in buffers at the start of its branch.
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  dict for {inst early} [sram_early] {
+    set count [expr {int(round(($early - $sram_clock_offset) / $pad_delay))}]
+    if {$count <= 0} continue
+    set first [$block findInst [dict get $branches $inst]]
+    lassign [lmap value [lrange [[$first findITerm A] getAvgXY] 1 2] { expr {double($value) / $dbu} }] x y
+    delay_chain [$first getName]_delay$round $count [list $x $y] [list [$first findITerm A]]
+    incr changed
   }
-  detailed_placement
+  if {!$changed} break
   estimate_parasitics -placement
-  set mean [register_mean slow]
-  set target [expr {$mean - $sram_clock_offset}]
-  set redo 0
-  dict for {inst tap} $taps {
-    lassign $tap buffer location stage_delay tried
-    set net [tap_source $buffer]
-    set arrival [slow_latency [get_pins "[$inst getName]/[lindex [dict get $sram_pins $inst] 0 0]"]]
-    set distance [tap_distance $net $location]
-    set stages [expr {$distance > $sram_tap_repeat ? 2 : 1}]
-    set stage_delay [expr {($arrival - [driver_latency $net] - 1e-4 * $distance) / $stages}]
-    set early [expr {$mean - $arrival}]
-    puts [format "round %d %-24s tap %-36s %6.0f um  early by %.3f ns" $round [$inst getName] [$net getName] $distance $early]
-    if {abs($early - $sram_clock_offset) > $sram_clock_tolerance} {
-      incr redo
-      # The last round keeps its taps, so that every SRAM stays clocked; the
-      # clock tree check then reports the offset that missed the window.
-      if {$round < 7} {
-        disconnect_tap $buffer
-      } else {
-        puts [format "warning: %s keeps a tap %.3f ns early, outside the window" [$inst getName] $early]
-      }
-    }
-    dict set taps $inst [list $buffer $location $stage_delay $tried]
+  sram_report "branches delayed, round $round"
+}
+
+# FANOUT
+# The tree builder lets the root buffer of a small gated tree drive up to 16 sinks,
+# over the kit's limit of 8. Such a buffer gets a twin beside it on the same input, each
+# taking a group of its sinks that lie next to each other, so that no level is added. Both then
+# use a buf_8, because the clock gate's weak output would be slowed by two buf_16
+# inputs.
+proc split_clock_net {net} {
+  global block dbu clock_cluster_size
+  set driver [[net_driver $net] getInst]
+  set loads [lsort -index 1 -integer [lmap iterm [lsearch -all -inline -not [$net getITerms] [net_driver $net]] {
+    list $iterm [lindex [$iterm getAvgXY] 1]
+  }]]
+  set groups [expr {int(ceil([llength $loads] / double($clock_cluster_size)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  if {$groups == 2 && [[$driver getMaster] getName] eq "sg13g2_buf_16"} {
+    $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
   }
-  if {!$redo} break
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name [$driver getName]_twin$group
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$twin findITerm X] connect $output
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
 }
-if {$redo} {
-  puts "warning: $redo SRAMs have no clock tap inside the window"
+
+sta::worst_slack_cmd max
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] - 1 <= $clock_cluster_size} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} continue
+  if {[sta::is_clock [get_pins "[[$driver getInst] getName]/X"]]} {
+    puts "splitting [$net getName]: [expr {[llength [$net getITerms]] - 1}] sinks"
+    split_clock_net $net
+  }
 }
+estimate_parasitics -placement
 
 # LEGALIZE
 detailed_placement

@@ -12,8 +12,9 @@ set route_args [list -output_drc $report_dir/detail_route_drc.rpt -output_maze $
 detailed_route {*}$route_args
 
 # ANTENNAS
-# One repair round after routing, since each reroutes the touched nets from the start.
-if {[check_antennas]} {
+# Each round reroutes the touched nets from the router's first pass. One round left 18
+# nets, so up to three are run.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
   detailed_route {*}$route_args
 }

@@ -1,18 +1,27 @@
 source flow/settings.tcl
 source flow/clock_report.tcl
 
+# A mode's reference pins die with its constraints, and OpenSTA then crashes, so each
+# mode is reported in a session of its own. The func session extracts.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_checkpoint 6_final
 set ::clock_tree_built 1
-read_constraints func
+read_constraints $mode
 set block [ord::get_db_block]
 
 # PARASITICS
 # One extraction with the platform's rules serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_final.spef
+if {$mode eq "func"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/6_final.spef
+}
 foreach corner {slow fast typ} {
   read_spef -corner $corner $flow_dir/6_final.spef
+}
+if {$mode eq "shift"} {
+  report_worst_slacks "shift mode, routed, extracted" $report_dir/final_timing.rpt a
+  exit
 }
 
 # TIMING
@@ -22,10 +31,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $report_dir/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
 report_clock_tree $report_dir/final_clock_tree.rpt
-
-# SHIFT MODE
-read_constraints shift
-report_worst_slacks "shift mode, routed, extracted" $report_dir/final_timing.rpt a
 
 # DESIGN
 set cell_area 0.0

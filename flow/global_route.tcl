@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 read_constraints func
 free_scan_enable
 
+# PORT NETS
+# The tree builder gives its root nets a double-spacing rule. A clock pin stands one
+# track from its neighbours on the west edge, where that rule broke Metal3 spacing, so
+# the ports' own nets go without it.
+foreach port {clk chan_clk} {
+  [[[ord::get_db_block] findBTerm $port] getNet] setNonDefaultRule NULL
+}
+
 # LAYERS
 # Metal2 carries the pin access of every row and keeps spare tracks for the detailed
 # router. The other layers are left nearly whole: the combiner's nets between channels

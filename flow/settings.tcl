@@ -85,11 +85,10 @@ set clock_cluster_size     8
 set clock_cluster_diameter 60
 set clock_buffer_distance  250
 set clock_feed_distance    1000
-set clock_pad_step         0.08
-set sram_tap_buffer        sg13g2_buf_4
-set sram_tap_reach         1200
-set sram_tap_repeat        500
-set sram_stage_delay       0.17
+set clock_max_wire         600
+set sram_clock_buffer      sg13g2_buf_8
+set sram_repeat_distance   800
+set sram_pad_delay         0.11
 set sram_clock_offset      0.35
 set sram_clock_tolerance   0.07
 

@@ -15,7 +15,7 @@ lines += ["  " + line for line in (reports / "final_timing.rpt").read_text().spl
 lines.append("")
 lines.append("Clock tree, routed")
 clock = (reports / "final_clock_tree.rpt").read_text().splitlines()
-lines += ["  " + line for line in clock if line and not line.startswith("u_")]
+lines += ["  " + line for line in clock if line and not line.startswith(("u_", "SRAM"))]
 early = [float(line.split()[-1]) for line in clock if re.match(r"u_\S+/[AB]_CLK\s+slow", line)]
 if early:
     lines.append(f"  SRAM clock pins early at the slow corner: {min(early):.3f} to {max(early):.3f} ns")
