@@ -135,12 +135,12 @@ Every input is driven by sg13g2_buf_4 and every output sees 20 fF. The clock por
 Sample input
 ~~~~~~~~~~~~
 
-A sample {smp_i, smp_q} is accepted on a rising chan_clk edge with smp_valid and smp_ready both high. smp_ready is low while either reset is active and while the FIFO is full. The channelizer sends 1.92 Msps, one sample every 16 chan_clk cycles on average. A sample that enters the FIFO is popped on clk within 5 clk cycles when the FIFO was empty.
+A sample {smp_i, smp_q} is accepted on a rising chan_clk edge with smp_valid and smp_ready both high. smp_ready is low while either reset is active and while the FIFO is full. After the release of chan_rst_n, or of rst_n when that is released later, smp_ready rises with the fifth rising chan_clk edge, counting the first edge after the release as the first. A sample offered from the release on is therefore accepted on the sixth edge. The release passes the two-stage reset synchronizer on chan_clk, and the FIFO's write side opens only after its read side on clk has seen the release. The channelizer sends 1.92 Msps, one sample every 16 chan_clk cycles on average. A sample that enters the FIFO is popped on clk within 5 clk cycles when the FIFO was empty.
 
 frame_strobe
 ~~~~~~~~~~~~
 
-frame_strobe is a one-cycle pulse on clk at the start of every slot. The first sample popped after the strobe's cycle is sample 0 of the slot. The channelizer must assert the strobe no later than the chan_clk edge that accepts sample 0, and at least 8 clk cycles after the edge that accepted the sample before. A strobe that arrives in mid-slot ends that slot: the symbol being filled is dropped, and counting restarts from sample 0. Strobes are ignored during the clear after rst_n, and count as slots from then on.
+frame_strobe is a one-cycle pulse on clk at the start of every slot. The first sample popped after the strobe's cycle is sample 0 of the slot. The channelizer must assert the strobe no later than the chan_clk edge that accepts sample 0, and at least 8 clk cycles after the edge that accepted the sample before. A strobe that arrives in mid-slot ends that slot: the symbol being filled is dropped, and counting restarts from sample 0. Strobes are ignored during the clear after rst_n, and count as slots from then on. After a chan_rst_n release, the strobe of the next slot must come after smp_ready has risen.
 
 Register port
 ~~~~~~~~~~~~~

@@ -145,9 +145,14 @@ class Case:
             self.samples.append(((int(i) & 0xFFFF) << 16) | (int(q) & 0xFFFF))
         return start
 
-    def stream(self, start, count, interval=16, strobe=False, place=MIDDLE, immediate=False):
-        """Queue a frame of samples; a frame with strobe starts a slot. Returns the accepted count at its end."""
-        sub = (1 if strobe else 0) | (place << 1) | (8 if immediate else 0)
+    def stream(self, start, count, interval=16, strobe=False, place=MIDDLE, immediate=False, resume=False):
+        """Queue a frame of samples; a frame with strobe starts a slot. Returns the accepted count at its end.
+
+        A resumed frame follows a reset release at once: sample 0 waits at the port from the
+        release, and the slot's strobe comes after smp_ready rises.
+        """
+        strobe = strobe or resume
+        sub = (1 if strobe else 0) | (place << 1) | (8 if immediate else 0) | (16 if resume else 0)
         self.op(OP_STREAM, sub, interval, count, start)
         if strobe:
             self.strobes += 1
@@ -486,9 +491,11 @@ def case_reset():
     case.align(0, 1_200)
     case.reset_model()
 
-    # a tracking-word read raised with the release waits for the clear
+    # a tracking-word read raised with the release waits for the clear, and a sample offered
+    # through the release is taken at the first edge that smp_ready allows
     user = 19
     assert words[user] >> 32 and words[user] & 0xFFFFFFFF
+    case.stream(0, 1, interval=1, immediate=True)
     case.op(OP_RST, 2)
     case.read(track_lo(user), 0)
     case.read(track_hi(user), 0)
@@ -560,10 +567,23 @@ def case_chan_reset():
     case.stream(0, 0, strobe=True)
     case.stream(0, 0, strobe=True)
 
-    # slot D runs on
+    # slot D: cut in symbol 0 with samples at the full rate, so one is waiting at the port
     block = signal.slot(6)
+    start = case.sample_count
+    case.stream(case.add_samples(block[:1000]), 1000, interval=1, strobe=True)
+    case.wait_accept(start + 300)
+    case.step()
+    case.align(1, 5_100)
+    case.op(OP_CHAN_RST, 0)
+    case.wait_clk(40)
+    case.stream_stop()
+
+    # slot E starts with the first sample after the release and runs on
+    block = signal.slot(7)
     symbols = ulr.split_slot(block)
-    case.stream(case.add_samples(block[:2200]), 2200, strobe=True)
+    case.align(0, 2_700)
+    case.op(OP_CHAN_RST, 1)
+    case.stream(case.add_samples(block[:2200]), 2200, place=LATEST, resume=True)
     case.process(symbols, range(4))
     case.step()
     case.wait_symbols()
