@@ -18,7 +18,7 @@ SRAM_GDS := $(foreach cell,$(SRAM_CELLS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: all synth floorplan outline macros pins scan pdn place picture early check clean FORCE
-.PHONY: scan_stitch cts repair grt route final gds reports signoff check_scan
+.PHONY: scan_stitch cts repair grt route route_repair final gds reports signoff check_scan
 .DELETE_ON_ERROR:
 
 all: final
@@ -37,6 +37,7 @@ cts: $(FLOW_DIR)/4_2_cts.odb
 repair: $(FLOW_DIR)/4_3_repair.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_2_route.odb
+route_repair: $(FLOW_DIR)/5_3_repair.odb
 # final runs everything through the filled database, its GDS, netlist and reports.
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.sdc_checked reports
 gds: $(FLOW_DIR)/6_final.gds
@@ -140,8 +141,15 @@ $(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/s
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
 	$(call run,5_2_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
+# Repair on the routed and extracted design, then an incremental route.
+$(FLOW_DIR)/5_3_repair.hash: $(FLOW_DIR)/5_2_route.odb flow/route_repair.tcl flow/route_capacity.tcl flow/extract.tcl flow/extract_checkpoint.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+	$(hash)
+$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_3_repair.hash
+	$(call run,5_2_route_extract,env CHECKPOINT=5_2_route $(OPENROAD) -no_init -exit flow/extract_checkpoint.tcl)
+	$(call run,5_3_repair,$(OPENROAD) -no_init -exit flow/route_repair.tcl)
+
 # FINAL DATABASE, GDS AND REPORTS
-$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_2_route.odb flow/final.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_3_repair.odb flow/final.tcl flow/settings.tcl FORCE
 	$(hash)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
 	$(call run,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)
@@ -161,7 +169,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.hash
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	  --gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS))
 
-$(FLOW_DIR)/6_final_report.hash: $(FLOW_DIR)/6_final.odb flow/final_report.tcl flow/clock_report.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
+$(FLOW_DIR)/6_final_report.hash: $(FLOW_DIR)/6_final.odb flow/final_report.tcl flow/extract.tcl flow/clock_report.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/reports/final_timing.rpt: $(FLOW_DIR)/6_final_report.hash
 	$(call run,6_final_report,env MODE=func $(OPENROAD) -no_init -exit flow/final_report.tcl)
@@ -178,6 +186,20 @@ $(FLOW_DIR)/6_layout_picture.hash: $(FLOW_DIR)/6_final.gds flow/layout_picture.p
 $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/6_layout_picture.hash
 	$(call run,6_layout_picture,$(KLAYOUT_PYTHON) flow/layout_picture.py $(FLOW_DIR)/6_final.gds $(PLATFORM)/sg13g2.lyp $@)
 
+# HAND-OFF VIEWS
+# The func report session writes the routed SPEF of each corner.
+$(FLOW_DIR)/7_handoff.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/final_timing.rpt flow/handoff.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
+	$(hash)
+$(FLOW_DIR)/handoff/ulr_rx.lef: $(FLOW_DIR)/7_handoff.hash
+	$(call run,7_handoff_func,env MODE=func $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call run,7_handoff_shift,env MODE=shift $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call run,7_handoff_slow,env CORNER=slow $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call run,7_handoff_fast,env CORNER=fast $(OPENROAD) -no_init -exit flow/handoff.tcl)
+	$(call run,7_handoff_typ,env CORNER=typ $(OPENROAD) -no_init -exit flow/handoff.tcl)
+
+handoff: $(FLOW_DIR)/handoff/ulr_rx.lef
+.PHONY: handoff
+
 # CHECKS
 check: $(FLOW_DIR)/3_place.odb
 	$(call run,check_floorplan,env CHECKPOINT=3_place $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl)
@@ -190,10 +212,39 @@ check_scan: $(FLOW_DIR)/6_final.odb
 early: $(FLOW_DIR)/3_place.odb
 	signoff run signoff/ulr_rx.toml --early $(FLOW_DIR)/3_place.odb
 
+# OWN CHECKS
+# What the sign-off command does not check. Each writes build/checks/NAME/report.txt and
+# fails on a miss. The targets check reads the symbol time from the workload log of the
+# sign-off run's bench.
+SIGNOFF_OUT ?= build/signoff/full
+BENCH_LOG   ?= $(SIGNOFF_OUT)/bench/run.test=workload.log
+OWN_CHECKS  := xprop scan_shift clock_tree targets check_scan
+.PHONY: own_checks $(OWN_CHECKS)
+own_checks: $(OWN_CHECKS)
+
+xprop:
+	scripts/xprop.sh rtl build/checks/xprop
+
+scan_shift: $(FLOW_DIR)/6_final.odb
+	python3 scripts/scan_shift.py $(FLOW_DIR)/6_final.odb --out build/checks/scan_shift
+	@head -n 1 build/checks/scan_shift/report.txt
+
+clock_tree: $(FLOW_DIR)/6_final.odb
+	env DATABASE=$(FLOW_DIR)/6_final.odb OUT_DIR=build/checks/clock_tree $(OPENROAD) -no_init -exit scripts/clock_tree.tcl > /dev/null
+	@head -n 1 build/checks/clock_tree/report.txt
+
+targets: $(FLOW_DIR)/6_final.odb
+	env DATABASE=$(FLOW_DIR)/6_final.odb BENCH_LOG=$(BENCH_LOG) OUT_DIR=build/checks/targets $(OPENROAD) -no_init -exit scripts/targets.tcl > /dev/null
+	@head -n 1 build/checks/targets/report.txt
+
 # SIGN-OFF
 # The whole flow runs first, from the RTL on, wherever its stamps are missing or stale.
-signoff: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
-	signoff run signoff/ulr_rx.toml -j $(THREADS) --out build/signoff/full
+# The sign-off command and every own check run even when one of them fails.
+signoff: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds reports
+	@status=0; \
+	signoff run signoff/ulr_rx.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own_checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_DIR)

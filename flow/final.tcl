@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_checkpoint 5_2_route
+read_checkpoint 5_3_repair
 
 # FILL
 # Plain fill only: the kit's decap cells break M1.b.

@@ -10,14 +10,13 @@ read_constraints $mode
 set block [ord::get_db_block]
 
 # PARASITICS
-# One extraction with the platform's rules serves both corners.
+source flow/extract.tcl
 if {$mode eq "func"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $flow_dir/6_final.spef
-}
-foreach corner {slow fast typ} {
-  read_spef -corner $corner $flow_dir/6_final.spef
+  extract_corners 6_final
+} else {
+  foreach corner $corners {
+    read_spef -corner $corner $flow_dir/6_final_$corner.spef
+  }
 }
 if {$mode eq "shift"} {
   report_worst_slacks "shift mode, routed, extracted" $report_dir/final_timing.rpt a
