@@ -9,3 +9,5 @@ g2,1169a97,5_1_grt,,,,0,,,as g1 with no capacity on Metal2-Metal4 over the macro
 r1,11c28a7,4_3_repair,0.093,0.000,0.100,,,,combiner fix in; placement +0.582; clock tree 2.968 ns largest insertion, 0.614 ns skew; u_bank_e1 outside the SRAM clock window; 206 hold cells
 r1-grt,22fa64c,5_1_grt,-0.267,-0.898,0.084,0,,,global route of r1 with no capacity on Metal2-Metal4 over the macros and 0.3/0.1/0.1/0.1 layer adjustments; fast hold -0.014 ns after the route's repair
 r1-drt,22fa64c,5_2_route,,,,,28465,,detailed route stopped during the second iteration (about 18,000 markers at 80%); no final database
+r1-drt2,22fa64c,6_final,,,,0,1,,detailed route completed on a second attempt in 54 min on 8 threads; 18 antenna nets after one repair round
+r1-signoff,22fa64c,signoff,-0.590,-2.214,-0.183,0,428,689520,first whole sign-off run: M1.b at the east column's side; netlist name clash stopped seven checks; runs/signoff-first.rst
