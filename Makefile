@@ -131,7 +131,7 @@ $(FLOW_DIR)/4_3_repair.odb: $(FLOW_DIR)/4_3_repair.hash
 	$(call run,4_3_repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
 # ROUTING
-$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_3_repair.odb flow/global_route.tcl flow/route_capacity.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_3_repair.odb flow/global_route.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
 	$(call run,5_1_grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)

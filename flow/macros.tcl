@@ -108,12 +108,9 @@ for {set i 0} {$i < [llength $insts]} {incr i} {
 }
 
 # ROWS
-set row_side_clearance 1.0
-# Rows stop just short of the macros' sides but keep clear of their pin and back edges.
-# Rows across a narrow gap then reach both supplies' TopMetal1 stripes, and shorter stubs
-# are dropped. Rows that ended on a macro's side put their Metal1 rails 0.06 um from the
-# SRAMs' edge cells, which broke M1.b, so a micron is left.
-cut_rows -halo_width_x $row_side_clearance -halo_width_y $macro_halo -row_min_width 80
+# Rows stop at the macros' sides but keep clear of their pin and back edges. Rows across
+# a narrow gap then reach both supplies' TopMetal1 stripes, and shorter stubs are dropped.
+cut_rows -halo_width_x 0 -halo_width_y $macro_halo -row_min_width 80
 
 set report [open $report_dir/macros.rpt w]
 foreach inst [macro_insts] {

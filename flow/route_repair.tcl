@@ -5,9 +5,9 @@ set ::clock_tree_built 1
 read_constraints func
 free_scan_enable
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
-# Nets that the repair changes have no parasitics until the next extraction.
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/5_2_route_$corner.spef
 }
@@ -20,15 +20,125 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# REPAIR
-# Pin swaps, cloning and buffer removal move loads between nets without touching a
-# cell's master, which would leave stale wires, so they are left out here.
-set route_hold_margin 0.05
+# SRAM CLOCK OFFSET
+# The SRAM branches were balanced on estimated wires, and routed some SRAMs left the
+# 0.25 to 0.45 ns window. One that is too early gets delay buffers in front of its last
+# clock buffer. One that is too late loses a delay buffer of its own branch. Either is
+# done within 0.03 ns of the window's edges too, to leave room for the reroute.
+source flow/clock_report.tcl
+set sram_window_low  0.25
+set sram_window_high 0.45
+set sram_step        0.07
+set sram_guard       0.03
+set removed {}
+set reconnected {}
+
+proc sram_offsets {} {
+  set values {}
+  dict for {pin corners} [dict get [register_latencies] clk] {
+    lappend values [dict get $corners slow]
+  }
+  set mean [mean $values]
+  set offsets {}
+  foreach inst [macro_insts] {
+    set iterm [$inst findITerm A_CLK]
+    set arrival [dict get [pin_latency [get_pins "[$inst getName]/A_CLK"] clk] slow]
+    dict set offsets [$inst getName] [expr {($mean - $arrival) * 1e9}]
+  }
+  return $offsets
+}
+
+proc net_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# The buffers are made and removed in the database itself: insert_buffer and
+# remove_buffers need the placer's state, which this session does not have.
+proc add_delay_buffer {load name location} {
+  global block dbu clock_root_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  lassign $location x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set input [$load getNet]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $load disconnect
+  $load connect $output
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $input
+}
+
+proc drop_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return $input
+}
+
+dict for {name early} [sram_offsets] {
+  set last [net_source [[[$block findInst $name] findITerm A_CLK] getNet]]
+  puts [format "%-24s early by %.3f ns, last buffer %s" $name $early [$last getName]]
+  if {$early > $sram_window_high - $sram_guard} {
+    lassign [lmap value [lrange [[$last findITerm A] getAvgXY] 1 2] { expr {double($value) / $dbu} }] x y
+    for {set i 0} {$i < 6 && $early > $sram_clock_offset + $sram_step / 2} {incr i} {
+      set net [add_delay_buffer [$last findITerm A] [$last getName]_routed_delay$i [list $x $y]]
+      lappend reconnected [$net getName]
+      set early [dict get [sram_offsets] $name]
+    }
+  } elseif {$early < $sram_window_low + $sram_guard} {
+    set inst $last
+    set delay NULL
+    while {$inst ne "NULL" && ![string match sram_clock_* [$inst getName]]} {
+      if {[string match *_delay* [$inst getName]]} {
+        set delay $inst
+        break
+      }
+      set inst [net_source [[$inst findITerm A] getNet]]
+    }
+    if {$delay eq "NULL"} {
+      puts "$name has no delay buffer of its own to remove"
+      continue
+    }
+    lappend removed [$delay getName]
+    lappend reconnected [[drop_buffer $delay] getName]
+  }
+}
+report_clock_tree $report_dir/route_repair_clock_tree.rpt
+
+# ESTIMATES FOR CHANGED NETS
+# Nets that the repair creates or changes are estimated from placement, and the
+# extraction overrides the estimate on every other net. Without estimates, new nets went
+# in with no wire at all: fanout buffers on u_regs' address looked free and cost
+# 0.46 ns once routed. The estimate comes after the clock edits above, since the
+# resizer stops on a database changed behind its back (EST-0104).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/route_capacity.tcl
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/5_2_route_$corner.spef
+}
+report_worst_slacks "after the SRAM clock edits" $report_dir/route_repair.rpt a
+
+# REPAIR
+# Pin swaps, cloning and buffer removal move loads between nets without touching a
+# cell's master, which would leave stale wires, so they are left out here. The setup
+# margin covers the change from estimate to extraction on the rerouted nets.
+set route_setup_margin 0.15
+set route_hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_worst_slacks "after repair, new nets estimated" $report_dir/route_repair.rpt a
 
@@ -68,8 +178,14 @@ foreach inst $changed {
   }
 }
 foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
+  if {[$block findInst $name] eq "NULL" && $name ni $removed} {
     stop "repair removed $name, whose nets' wires would stay behind"
+  }
+}
+foreach name $reconnected {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [$block getNets] {
