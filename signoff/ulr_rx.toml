@@ -43,12 +43,6 @@ from = ["rst_n", "chan_rst_n"]
 reason = "outside pins, asserted asynchronously and released through the two-stage reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "chan_rst_n"]
-reason = "scan_mode hands the raw resets to the flops, and the tester holds them inactive while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ingest.u_fifo.wr_gray", "u_ingest.u_fifo.wr_bin[3]", "u_ingest.u_fifo.rd_gray"]
 reason = "Gray pointers of the sample FIFO; synthesis shares the top bit of the write pointer between its binary and Gray forms"
