@@ -137,8 +137,13 @@ report_worst_slacks "after the SRAM clock edits" $report_dir/route_repair.rpt a
 # margin covers the change from estimate to extraction on the rerouted nets.
 set route_setup_margin 0.15
 set route_hold_margin 0.05
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Hold repair adds load to the nets into the SRAMs, whose pins allow 0.595 ns of slew at
+# the slow corner, so the electrical repair runs once more, and hold repair after it.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_worst_slacks "after repair, new nets estimated" $report_dir/route_repair.rpt a
 
