@@ -22,7 +22,7 @@ We ran the whole sign-off command on that GDS (``signoff run signoff/ulr_rx.toml
 Causes and fixes, in the order found:
 
 - The clock feed buffers were inserted with a net name equal to a later buffer's instance name, so the written netlist could not be read back, and every check on the final netlist stopped. The same clash dropped the parasitics of 13 clock nets in the SPEF, which made the feed look faster than it is. The clock tree script now gives every net it creates its own ``_net`` suffix (commit 3eb6712), and the database of run r2 has no net named like an instance.
-- M1.b: every marker lies on one vertical line at x = 1734.27. Rows ended exactly on the left side of the east macro column, so their Metal1 rails stopped 0.06 um from the SRAMs' edge-cell Metal1. Rows now stop a micron short of a macro's side (commit af7061c).
+- M1.b: every marker lies on one vertical line at x = 1734.27. Rows ended exactly on the left side of the east macro column, so their Metal1 rails stopped 0.06 um from the SRAMs' edge-cell Metal1. Cutting the rows a micron short (commit af7061c, run r3) made hold repair at global route legalize the whole design once per buffer, and r3 was stopped after 45 minutes in that step. The final stage now trims the Metal1 rails of such rows a micron short of the macro's side instead, which leaves placement and routing as they were (commit 3fc8793).
 - Shift mode: both resets are held inactive by case analysis, as the tester holds them, and hold is not checked between the two scan clocks, whose paths end on deselected functional inputs (commits 3eb6712 and fbfafd1).
 - Setup, hold and electrical misses after routing: the flow repaired only up to global route. A new stage repairs the routed design on extracted parasitics, with the slow and fast corners scaled by the rules' 12% spread as the sign-off extraction does, and reroutes only the touched nets (commit fbfafd1). On r1's routed database it moved the slow corner from -0.709 to -0.109 ns of setup and hold from -0.229 to +0.110 ns (slow) and -0.120 to +0.051 ns (fast) before the reroute.
 - The gate-level runs of the synthesized netlist failed the workload run with one LLR off by 2 (demap of user 0 pair 5). This was the bench of the r1 worktree, which predates the bench fix of 1e44c9a (one simulator converted ``$realtime`` to an integer before scaling it). With the current bench the same netlist passes the workload run with random initial state and seeds 1 to 3.
