@@ -137,6 +137,10 @@ report_worst_slacks "after the SRAM clock edits" $report_dir/route_repair.rpt a
 # margin covers the change from estimate to extraction on the rerouted nets.
 set route_setup_margin 0.15
 set route_hold_margin 0.05
+
+# The two weakest buffers stay out of this repair. Its fanout buffers were buf_1 cells
+# that each drove 0.23 pF of routed wire and cost u_regs 0.6 ns (run r2b).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
