@@ -11,3 +11,8 @@ r1-grt,22fa64c,5_1_grt,-0.267,-0.898,0.084,0,,,global route of r1 with no capaci
 r1-drt,22fa64c,5_2_route,,,,,28465,,detailed route stopped during the second iteration (about 18,000 markers at 80%); no final database
 r1-drt2,22fa64c,6_final,,,,0,1,,detailed route completed on a second attempt in 54 min on 8 threads; 18 antenna nets after one repair round
 r1-signoff,22fa64c,signoff,-0.590,-2.214,-0.183,0,428,689520,first whole sign-off run: M1.b at the east column's side; netlist name clash stopped seven checks; runs/signoff-first.rst
+r2-grt,3eb6712,5_1_grt,-0.223,-0.524,0.048,0,,,clock tree with SRAM branches and long-wire repair: skew 0.502 ns and every SRAM 0.298-0.387 ns early (estimated); 242 hold cells at the tree
+r2-drt,3eb6712,5_2_route,,,,0,0,,detailed route in 54 min on 8 threads; antenna nets 190 -> 12 -> 0 in two repair rounds
+r2,fbfafd1,6_final,-0.458,-7.756,0.018,0,0,694041,first routed repair (new nets without parasitics): u_regs fanout buffers; sign-off run stopped after LVS; runs/route-repair.rst
+r3,af7061c,5_1_grt,,,,,,,rows cut a micron short of macro sides: hold repair at global route legalized the design once per buffer; stopped after 45 min
+r2b,3fc8793,6_final,-0.600,-9.262,0.034,0,0,694959,routed repair with placement estimates and SRAM clock edits: buf_1 fanout buffers on u_regs again; SRAMs 0.208-0.390 ns early; skew 0.609 ns
