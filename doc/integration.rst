@@ -42,3 +42,26 @@ Views
 -----
 
 The Makefile builds the final database, the GDS and the final netlist, and the SDC of both modes is in the repository. The LEF abstract, the Liberty views for the three corners and the SPEF are not built yet.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that the chip level reads into ``build/flow/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ulr_rx.lef
+     - abstract with the signal pins on Metal2 (south) and Metal3 (west, east), the supply pins on TopMetal1 and Metal1 to Metal5 obstructed over the whole block
+   * - ulr_rx_slow.lib, ulr_rx_fast.lib, ulr_rx_typ.lib
+     - timing models in func mode, one for each corner
+   * - ulr_rx.v
+     - the final netlist without fill cells
+   * - ulr_rx_slow.spef, ulr_rx_fast.spef, ulr_rx_typ.spef
+     - routed parasitics, the slow and fast corners with the extraction rules' 12% spread on capacitance
+   * - ulr_rx_func.sdc, ulr_rx_shift.sdc
+     - the block's constraints of each mode, as read by the flow
+
+Each timing model is written in a session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models leave out the SDC's driving cells, which the model writer would otherwise add to every arc. They carry no derates, so the top applies its own OCV. The written SDC refers its port delays to internal clock pins, so it serves flat timing of the chip only.
