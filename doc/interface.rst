@@ -130,7 +130,7 @@ Ports
      - south
      - 40% of the period in shift
 
-Every input is driven by sg13g2_buf_4 and every output sees 20 fF. The clock ports are driven by sg13g2_buf_8. In shift mode every data port is timed against its scan clock with 40% of the period outside. scan_in and scan_out are unconnected in the RTL, and scan_out reads 0 there, until the flow stitches the chains.
+Every input is driven by sg13g2_buf_4 and every output sees 20 fF. The clock ports are driven by sg13g2_buf_8. In shift mode every data port is timed against its scan clock with 40% of the period outside. scan_in and scan_out are unconnected in the RTL, where scan_out is tied to 0, until the flow stitches the chains. In functional mode scan_out then shows the last flop of each chain, and its value is not specified.
 
 Sample input
 ~~~~~~~~~~~~
