@@ -106,9 +106,15 @@ proc measure {} {
       fail "the database is routed, but the extraction rules $rules are missing"
       return
     }
+    # The extractor keeps its result to itself until it is read back as SPEF. The slow
+    # corner takes the rules' 12% spread on capacitance, as the sign-off extraction does.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
-    note "parasitics extracted from the routing, slow corner (slow_1p08V_125C), clocks propagated"
+    adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+    file mkdir $::out_dir
+    write_spef $::out_dir/slow.spef
+    read_spef $::out_dir/slow.spef
+    note "parasitics extracted from the routing with capacitance x1.12, slow corner (slow_1p08V_125C), clocks propagated"
   } else {
     estimate_parasitics -placement
     note "parasitics estimated from placement, slow corner (slow_1p08V_125C), clocks propagated"
