@@ -15,4 +15,4 @@ r2-grt,3eb6712,5_1_grt,-0.223,-0.524,0.048,0,,,clock tree with SRAM branches and
 r2-drt,3eb6712,5_2_route,,,,0,0,,detailed route in 54 min on 8 threads; antenna nets 190 -> 12 -> 0 in two repair rounds
 r2,fbfafd1,6_final,-0.458,-7.756,0.018,0,0,694041,first routed repair (new nets without parasitics): u_regs fanout buffers; sign-off run stopped after LVS; runs/route-repair.rst
 r3,af7061c,5_1_grt,,,,,,,rows cut a micron short of macro sides: hold repair at global route legalized the design once per buffer; stopped after 45 min
-r2b,3fc8793,6_final,-0.600,-9.262,0.034,0,0,694959,routed repair with placement estimates and SRAM clock edits: buf_1 fanout buffers on u_regs again; SRAMs 0.208-0.390 ns early; skew 0.609 ns
+r2b,3fc8793,signoff,-0.357,-4.460,0.034,0,0,694959,routed repair with placement estimates and SRAM clock edits; sign-off setup -0.357 ns (flow -0.600) on buf_1 fanout buffers in u_regs; LVS clean; power 41.4 mW; IR 0.11%; skew 0.651 ns; runs/signoff-r2b.rst
