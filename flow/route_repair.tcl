@@ -139,15 +139,22 @@ set route_setup_margin 0.15
 set route_hold_margin 0.05
 
 # The two weakest buffers stay out of this repair. Its fanout buffers were buf_1 cells
-# that each drove 0.23 pF of routed wire and cost u_regs 0.6 ns (run r2b).
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# that each drove 0.23 pF of routed wire and cost u_regs 0.6 ns (run r2b). With those
+# gone it took a delay cell instead (-0.99 ns, run r2d), so the delay cells are kept for
+# hold repair alone.
+set weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $weak_buffers $delay_cells]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Hold repair adds load to the nets into the SRAMs, whose pins allow 0.595 ns of slew at
 # the slow corner, so the electrical repair runs once more, and hold repair after it.
+set_dont_use $delay_cells
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_worst_slacks "after repair, new nets estimated" $report_dir/route_repair.rpt a
 
