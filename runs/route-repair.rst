@@ -51,3 +51,19 @@ On r2's routed database (commit 3fc8793, run r2b) the second version moved every
      fast  setup wns    2.629  tns      0.000  hold wns    0.050  tns      0.000
 
 A third version (commit 78210ef, run r2c) also repeats the electrical repair after hold repair, with 20% margins in place of 10%.
+
+Weak buffers
+------------
+
+Run r2b's remaining setup miss was a ``sg13g2_buf_1`` fanout buffer on u_regs' address register that the repair added, driving 0.233 pF of routed wire (1.374 ns). Run r2d (commit 4a13cf7) kept buf_1 and buf_2 out of the repair, and the fanout repair then took the next weakest cell that buffers, a delay cell:
+
+::
+
+   u_regs/addr_q[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)     0.214 pF   1.199 ns
+   fanout17660/X (sg13g2_dlygate4sd3_1)                 0.202 pF   1.908 ns
+   ...
+   after repair and reroute, extracted
+     slow  setup wns   -0.988  tns    -14.551  hold wns    0.178  tns      0.000
+     fast  setup wns    2.626  tns      0.000  hold wns   -0.002  tns     -0.002
+
+Every other unit met setup in r2d (u_combine +0.130 ns, u_lane1 +0.297 ns). Commit e52cab9 keeps the delay cells for hold repair alone.
