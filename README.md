@@ -35,7 +35,7 @@ RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason
 ## Open items and known weaknesses
 
 - Setup at the slow corner misses on u_regs' address decode and a few u_combine paths. The repair on the routed design (stage 5_3_repair) meets timing on its estimates, but the reroute of the changed nets costs more than estimated. Commit 4a13cf7 keeps the weakest buffers out of that repair; its run (r2d) had not finished its sign-off at the time of writing.
-- The sign-off RTL comparison of the final netlist leaves 173 registers unmatched (u_combine's grid request registers, u_demap's read registers, a few u_seq and FIFO registers) and one macro input (u_grid0 A_MEN). Equivalence of the final netlist with the synthesized one passes, and all 11 bench runs pass on the synthesized netlist from random starts; the cause is not yet found.
+- The sign-off RTL comparison of the final netlist leaves 173 registers unmatched (u_combine's grid request registers, u_demap's read registers, a few u_seq and FIFO registers) and one macro input (u_grid0 A_MEN). Synthesis recoded u_seq's two state machines (3 bits in the RTL, 6 in the netlist) and the grid enables carry different names on the two sides, and the registers fed from them stay unmatched. Equivalence of the final netlist with the synthesized one passes, and all 11 bench runs pass on the synthesized and final netlists from random starts. Synthesis without FSM recoding needs a full run of the flow and has not been tried.
 - Electrical: some SRAM data inputs exceed the macros' 0.595 ns slew limit at the slow corner (worst 0.694 ns) and some capture outputs exceed 300 fF (worst 343 fF).
 - Flop skew (0.651 ns) and one SRAM clock offset (u_grid3) miss after routing. The planned repeated feed and H-tree to 8 taps are not built: the tree is the tool's tree from a repeated feed, with the ungated registers padded and the SRAMs on a branch of their own.
 - Metal1 carries pin access and the rails only.
