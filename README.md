@@ -42,7 +42,7 @@ RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason
 - Three mutants survive, each shown to change nothing at the ports in any legal use: u_ingest.store stuck at 1 in the even write enable, host_op bit 0 stuck at 0 in u_track's read compare, and a clock-gate enable in u_combine.
 - The bench cannot set LANES, so LANES = 1 is covered by the model's self-checks only.
 - The locked limits give a planned size of 64,000 cells where the requirements plan about 32,000 (pending row cells_limit).
-- The hand-off views (`make handoff`) were built from an earlier run's database while the script was written, not from r2b.
+- The hand-off views were built from r2b with `make handoff` (llr_data clock-to-output 3.02 to 4.32 ns slow, 1.33 to 1.86 ns fast over the model's load range); no chip-level tool has read them yet.
 
 ## Layout
 
