@@ -7,7 +7,8 @@ Run r2b is run r2's routed database (flow of commit 3eb6712 through detailed rou
 
    PASS  lock, design, size, structure, grid, antenna, bench, equiv, crossings, placement,
          parasitics, corners, coverage, exceptions, constrained, clocks, sdc, macros,
-         routing, lvs, mutants
+         routing, lvs, drc, mutants, goals
+   ERROR record       runs/signoff.csv has no row for ulr_rx
    FAIL  slack        setup/func/slow_1p08V_125C: -0.35667 ns, u_regs/addr_q[0] to
                       u_regs/cycles_max[5]; 17 of 9489 endpoints miss, by 4.46 ns in all
    FAIL  electrical   slew/func/slow: 11 pins over; worst u_grid0.u_macro/A_DIN[24] 0.6937 ns
@@ -18,7 +19,7 @@ Run r2b is run r2's routed database (flow of commit 3eb6712 through detailed rou
    FAIL  gatesim      final netlist: scan_out 80, expected 0 with the chains unstitched
    ERROR power, ir    the workload fails on the final netlist (same scan_out check)
 
-Hold passed at every corner in both modes, and so did shift-mode setup. The flow's own extraction read -0.600 ns where sign-off read -0.357 ns on the same path, so the flow errs on the safe side there.
+The verdict was SIGNOFF FAIL with 23 checks passed. DRC took 66 minutes and found nothing, so the Metal1 rail trim at macro sides cleared M1.b. Hold passed at every corner in both modes, and so did shift-mode setup. The flow's own extraction read -0.600 ns where sign-off read -0.357 ns on the same path, so the flow errs on the safe side there.
 
 The bench held scan_out at 0, which only the RTL's tie gives; on the stitched netlist scan_out shows the last flop of each chain. The check was taken out and the interface now leaves scan_out unspecified in functional mode (commit 65f613e). With that bench, ``signoff run --only power,ir,gatesim`` on the same database passed:
 

@@ -8,7 +8,7 @@ The picture is the routed GDS of run r2b (flow of commit 3fc8793), drawn by flow
 
 ## Status
 
-Not signed off. The full design runs from RTL to a routed, filled GDS with the flow in this repository, and the whole sign-off command has run on it in both modes at every corner (run r2b). It passed lock, design, size, structure, equivalence, crossings, placement, macros, the power grid, routing, antennas, LVS, parasitics, corners, clocks, SDC, constrained, exceptions, bench, coverage and mutants. It failed setup at the slow corner, electrical limits on some SRAM inputs and capture outputs, the RTL comparison of the final netlist, and the record. Power, IR drop and the final netlist's gate-level runs first stopped on a bench check that was wrong for a stitched netlist; with that check removed they pass on the same database. Every open item stands in `signoff/pending` with its figure, and runs/signoff-r2b.rst records the run.
+Not signed off. The full design runs from RTL to a routed, filled GDS with the flow in this repository, and the whole sign-off command has run on it in both modes at every corner (run r2b). It passed lock, design, size, structure, equivalence, crossings, placement, macros, the power grid, routing, antennas, DRC, LVS, parasitics, corners, clocks, SDC, constrained, exceptions, bench, coverage and mutants. It failed setup at the slow corner, electrical limits on some SRAM inputs and capture outputs, the RTL comparison of the final netlist, and the record. Power, IR drop and the final netlist's gate-level runs first stopped on a bench check that was wrong for a stitched netlist; with that check removed they pass on the same database. Every open item stands in `signoff/pending` with its figure, and runs/signoff-r2b.rst records the run.
 
 RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason from a report, a review or a failing test. The outline (2,534.40 x 1,689.66 um core) is fixed with it.
 
@@ -26,7 +26,7 @@ RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason
 | flop skew | 0.6 ns at most | 0.651 ns (late arrivals), 0.609 ns (mid arrivals): missed | r2b, clock-tree check and flow report |
 | SRAM clock offset | 0.25 to 0.45 ns early | 9 of 10 inside; u_grid3 0.230 ns: missed | r2b, clock-tree check |
 | routing layers | signals on Metal1 to Metal5 | Metal2 to Metal5 for signals, grid on Metal1 rails, Metal5 and TopMetal1 | r2b |
-| DRC, LVS | clean | LVS clean; DRC still running at the time of writing | r2b |
+| DRC, LVS | clean | clean (the kit's decks in sign-off; fill density not checked) | r2b |
 | static IR drop | 3% per rail | 0.107% (VDD), 0.111% (VSS), supplies ideal at every TopMetal1 pin shape | r2b, sign-off at 65f613e |
 | power | 30 to 50 mW expected | 41.4 mW on the workload run, typical corner | r2b, sign-off at 65f613e |
 | scan | full scan, 8 chains | 7 chains of 565 clk flops, 1 of 276 chan_clk flops; shift simulation passes | r2b |
