@@ -425,6 +425,8 @@ Clock tree and power
 
 The clock enters at the southwest corner. A feed of sg13g2_buf_16 repeaters about 1 mm apart, on double-width and double-space wire, runs to the middle of the band beside u_lane_sum. From there an H-tree with equal length and equal stage count reaches 8 taps: four in the band, the spine, and channels S, M and N. Local trees below the taps have at most 8 sinks a buffer, and ungated sinks get a delay equal to a clock gate's. The registers at the register, frame_strobe and LLR ports hang on taps of equal arrival. We expect about 2.0 ns of insertion delay at the slow corner against 3.0 ns, and flop skew under 0.4 ns against 0.6 ns.
 
+The flow builds a simpler tree so far. Repeaters carry the clock from the pin along an L towards the roots that the tree builder places, the tree builder makes the register tree with clusters of at most 8 sinks, and the ungated registers are padded at the top of their tree while that lowers the skew. The SRAMs get a branch of their own from the end of the feed, with delay buffers that put them 0.35 ns ahead of the registers' mean, and after routing the repair stage moves any SRAM that has left its window back in. On run r2b this gave 2.90 ns of insertion delay and 0.651 ns of flop skew (late arrivals at the slow corner, routed), so the H-tree is still needed for the skew target.
+
 The grid has Metal1 rails, Metal5 horizontal stripes and TopMetal1 vertical stripes, and the block's supply pins are on TopMetal1. TopMetal2 stays empty for the chip straps. Metal5 stripes cross each macro's Metal4 VDD!, VDDARRAY! and VSS! pins, and leave at least 80% of the Metal5 tracks for signals, because Metal5 is the only layer that crosses a macro. The static drop budget is 3% of each rail.
 
 Late changes
