@@ -8,14 +8,14 @@ The picture is the routed GDS of run r2e (flow of commit e52cab9), drawn by flow
 
 ## Status
 
-Not signed off. The full design runs from RTL to a routed, filled GDS with the flow in this repository, and the whole sign-off command has run on it in both modes at every corner (run r2e, recorded in runs/signoff.csv). Setup and hold are met at every corner in both modes. Electrical limits on some SRAM data inputs and flop outputs, the RTL comparison of the final netlist, the flop skew and two SRAM clock offsets are open, each with its figure in `signoff/pending`. runs/ records every run and what each decided.
+Not signed off. The full design runs from RTL to a routed, filled GDS with the flow in this repository, and the whole sign-off command has run on it in both modes at every corner (run r2e, recorded in runs/signoff.csv): 26 checks passed, among them setup and hold at every corner in both modes, DRC, LVS, equivalence, crossings, antennas, power and IR drop. Electrical limits on some SRAM data inputs and flop outputs, the RTL comparison of the final netlist, the flop skew and two SRAM clock offsets are open, each with its figure in `signoff/pending`. runs/ records every run and what each decided.
 
 RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason from a report, a review or a failing test. The outline (2,534.40 x 1,689.66 um core) is fixed with it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | met (sign-off); +0.003 ns in the flow's own extraction | r2e |
-| hold, slow, typical and fast corners | met | met in both modes (sign-off); -0.003 ns at the fast corner in the flow's own extraction | r2e |
+| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | +0.251 ns (sign-off); +0.003 ns in the flow's own extraction | r2e |
+| hold, slow, typical and fast corners | met | +0.037 ns worst, both modes (sign-off); -0.003 ns at the fast corner in the flow's own extraction | r2e |
 | shift mode, 40 ns scan clocks | met | met at every corner (sign-off) | r2e |
 | symbol time, LANES = 2 | 30,000 cycles at most | 26,669 cycles (bench, workload) | r2e sign-off bench |
 | user turnaround | 9 cycles at most | 5 cycles (targets check) | r2e |
@@ -27,9 +27,9 @@ RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason
 | flop skew | 0.6 ns at most | 0.647 ns (late arrivals), 0.604 ns (mid arrivals): missed | r2e, clock-tree check and flow report |
 | SRAM clock offset | 0.25 to 0.45 ns early | 8 of 10 inside; u_grid3 0.238 ns and u_track_ram 0.243 ns: missed | r2e, clock-tree check |
 | routing layers | signals on Metal1 to Metal5 | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 and TopMetal1 | r2e |
-| DRC, LVS | clean | see the sign-off run (r2b: both clean) | r2e, r2b |
-| static IR drop | 3% per rail | see the sign-off run (r2b: 0.107% VDD, 0.111% VSS, supplies ideal at every TopMetal1 pin shape) | r2e, r2b |
-| power | 30 to 50 mW expected | see the sign-off run (r2b: 41.4 mW on the workload run, typical corner) | r2e, r2b |
+| DRC, LVS | clean | clean (the kit's decks; fill density not checked) | r2e |
+| static IR drop | 3% per rail | 0.11% of each rail, supplies ideal at every TopMetal1 pin shape | r2e |
+| power | 30 to 50 mW expected | 41.5 mW on the workload run, typical corner | r2e |
 | scan | full scan, 8 chains | 7 chains of 565 clk flops, 1 of 276 chan_clk flops; shift simulation passes | r2e |
 | bench, coverage, mutants | pass, 90%, 85% and 70% | 11 runs pass; 99.3% lines, 99.1% branches; 28 of 30 and 19 of 20 | r2e sign-off |
 
@@ -56,7 +56,7 @@ RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason
 - `flow/`: Yosys and OpenROAD scripts, one per stage, driven by the `Makefile`.
 - `scripts/`: the project's own checks.
 - `signoff/`: sign-off configuration and the pending list.
-- `runs/`: run table and run records.
+- `runs/`: run table and run records; `runs/signoff.csv` holds the recorded figures and is written by `signoff run --record`.
 
 ## Tools
 
