@@ -131,18 +131,18 @@ $(FLOW_DIR)/4_3_repair.odb: $(FLOW_DIR)/4_3_repair.hash
 	$(call run,4_3_repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
 # ROUTING
-$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_3_repair.odb flow/global_route.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_3_repair.odb flow/global_route.tcl flow/routing.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
 	$(call run,5_1_grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
 
-$(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/settings.tcl FORCE
 	$(hash)
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
 	$(call run,5_2_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
 # Repair on the routed and extracted design, then an incremental route.
-$(FLOW_DIR)/5_3_repair.hash: $(FLOW_DIR)/5_2_route.odb flow/route_repair.tcl flow/route_capacity.tcl flow/extract.tcl flow/extract_checkpoint.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/5_3_repair.hash: $(FLOW_DIR)/5_2_route.odb flow/route_repair.tcl flow/routing.tcl flow/extract.tcl flow/extract_checkpoint.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_3_repair.hash
 	$(call run,5_2_route_extract,env CHECKPOINT=5_2_route $(OPENROAD) -no_init -exit flow/extract_checkpoint.tcl)

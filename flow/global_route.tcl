@@ -19,22 +19,8 @@ foreach port {clk chan_clk} {
 # S, M and N cannot cross the east macro column, and their detours meet at the mouth of
 # channel M, where all of the overflow was with 0.3 on every layer.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# The SRAM LEFs obstruct Metal4 only in strips, so the global router saw capacity
-# across every macro and overflowed there by 15,000 on Metal4. Nothing may cross a
-# macro north to south, so Metal2 to Metal4 get no capacity over any macro.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set area [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-  }
-}
+source flow/routing.tcl
+set_route_capacity
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose

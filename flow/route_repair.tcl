@@ -123,7 +123,8 @@ report_clock_tree $report_dir/route_repair_clock_tree.rpt
 # 0.46 ns once routed. The estimate comes after the clock edits above, since the
 # resizer stops on a database changed behind its back (EST-0104).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source flow/route_capacity.tcl
+source flow/routing.tcl
+set_route_capacity
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners {
@@ -221,12 +222,7 @@ puts "changed cells [llength $changed], rerouted nets [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 
 set route_args [list -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $report_dir/route_repair_antennas.rpt
+route_with_antennas $route_args $report_dir/route_repair_antennas.rpt
 global_connect
 write_checkpoint 5_3_repair
 
