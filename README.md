@@ -10,6 +10,8 @@ The picture is the routed GDS of run r2e (flow of commit e52cab9), drawn by flow
 
 Not signed off. The full design runs from RTL to a routed, filled GDS with the flow in this repository, and the whole sign-off command has run on it in both modes at every corner (run r2e, recorded in runs/signoff.csv): 26 checks passed, among them setup and hold at every corner in both modes, DRC, LVS, equivalence, crossings, antennas, power and IR drop. Electrical limits on some SRAM data inputs and flop outputs, the RTL comparison of the final netlist, the flop skew and two SRAM clock offsets are open, each with its figure in `signoff/pending`. runs/ records every run and what each decided.
 
+The figures below come from run r2e, built with the flow of commit e52cab9. Commit eb1fd1f later moved the routing capacity and the antenna loop into flow/routing.tcl without changing a command; no run has been made with it yet.
+
 RTL freeze: the RTL is frozen at commit 641d097. Later RTL changes need a reason from a report, a review or a failing test. The outline (2,534.40 x 1,689.66 um core) is fixed with it.
 
 | target | specification | measured | run |
