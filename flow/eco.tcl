@@ -245,14 +245,43 @@ foreach cell $eco_cells {
 }
 
 # ENDPOINTS
-# An output port keeps its net, which a new buffer then drives.
+# An output port keeps its net, which a new buffer then drives. An endpoint that its old
+# cone reached through buffers or delay cells of its own keeps them, and the new cone
+# drives the first of them: those are the start's repair of a long wire or of hold (run
+# r5: revision B swept the buffers between the register file's read logic and its
+# output flops, and a unit-drive gate then drove 550 um of wire). An enable-style gate
+# reads the old net itself, so its endpoint is rewired directly.
+proc exclusive_chain {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [net_loads $net]] != 1} break
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
 set port_buffers 0
+set kept_chains 0
 foreach endpoint $eco_endpoints {
   lassign $endpoint target reference
   lassign $target kind name pin
   set net [resolve $reference]
   if {$kind eq "pin"} {
-    attach [find_iterm $name $pin] $net
+    set iterm [find_iterm $name $pin]
+    set driver [net_driver $net]
+    set enable_style [expr {$driver ne "NULL" && [string match "${eco_name}_enable*" [[$driver getInst] getName]]}]
+    set chain [expr {$enable_style ? {} : [exclusive_chain $iterm]}]
+    if {[llength $chain]} {
+      set iterm [[lindex $chain end] findITerm A]
+      incr kept_chains
+    }
+    attach $iterm $net
     continue
   }
   set port_net [[$block findBTerm $name] getNet]
@@ -472,8 +501,21 @@ proc split_fanout {net level} {
     if {[info exists position($owner)]} { lassign $position($owner) x y }
     lappend keyed [list [expr {round($y / 40000)}] [expr {round($x)}] [expr {round($y)}] $iterm]
   }
+  # With b buffers the driver keeps 8 - b loads of its own, the nearest ones, so b is
+  # the least count with 8 - b + 8 b >= loads.
+  set groups [expr {int(ceil(([llength $keyed] - 8) / 7.0))}]
+  set driver [net_driver $net]
+  set owner [[$driver getInst] getName]
+  if {[info exists position($owner)]} {
+    lassign $position($owner) dx dy
+  } else {
+    lassign [$driver getAvgXY] found dx dy
+  }
+  set by_distance [lsort -integer -index 4 [lmap item $keyed {
+    concat $item [expr {round(abs([lindex $item 1] - $dx) + abs([lindex $item 2] - $dy))}]
+  }]]
+  set keyed [lrange $by_distance [expr {8 - $groups}] end]
   set ordered [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
-  set groups [expr {int(ceil([llength $ordered] / 8.0))}]
   set size [expr {int(ceil(double([llength $ordered]) / $groups))}]
   for {set start 0} {$start < [llength $ordered]} {incr start $size} {
     set group [lrange $ordered $start [expr {$start + $size - 1}]]
@@ -510,12 +552,14 @@ set fanout_buffers [expr {[llength $added] - $fanout_before}]
 puts "fanout buffers: $fanout_buffers"
 
 # LEGALIZE
-# Only new cells may move. The rest are locked while the placer runs.
+# Only new cells, and cells that the electrical repair resized, may move. The rest are
+# locked while the placer runs.
+set resized {}
 proc legalize_new_cells {} {
-  global block new_names
+  global block new_names resized
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $new_names [$inst getName]]} continue
+    if {[dict exists $new_names [$inst getName]] || [dict exists $resized [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -553,24 +597,48 @@ proc buffer_copies {net} {
   return $copies
 }
 
+# The tree is searched from its root, and only a copy with room under the fanout limit
+# of 8 is taken: in run r5 revision B's new inputs took full copies to 9 and 10 loads.
+proc tree_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $net
+}
+
+proc nearest_copy {iterm} {
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set best NULL
+  set best_distance 0
+  foreach copy [buffer_copies [tree_root $net]] {
+    set driver [net_driver $copy]
+    if {$driver eq "NULL"} continue
+    set loads [llength [net_loads $copy]]
+    if {$copy ne $net} { incr loads }
+    if {$loads > 8} continue
+    set distance [distance_to $driver $x $y]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set moved_inputs 0
 foreach inst $added {
-  lassign [$inst getLocation] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
     set driver [net_driver $net]
     if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} continue
-    set best $net
-    set best_distance [distance_to $driver $x $y]
-    foreach copy [lrange [buffer_copies $net] 1 end] {
-      set distance [distance_to [net_driver $copy] $x $y]
-      if {$distance < $best_distance} {
-        set best $copy
-        set best_distance $distance
-      }
-    }
-    if {$best ne $net} {
+    set best [nearest_copy $iterm]
+    if {$best ne "NULL" && $best ne $net} {
       attach $iterm $best
       incr moved_inputs
     }
@@ -634,19 +702,72 @@ foreach flop $new_flops {
   set scan_data [$best findITerm SCD]
   attach [$flop findITerm SCD] [$scan_data getNet]
   attach [$flop findITerm SCE] [[$best findITerm SCE] getNet]
+  set copy [nearest_copy [$flop findITerm SCE]]
+  if {$copy ne "NULL"} { attach [$flop findITerm SCE] $copy }
   attach $scan_data [[$flop findITerm Q] getNet]
   lappend chained [list [$flop getName] [[scan_source [$flop findITerm SCD]] getName] [$best getName]]
   puts [format "%-48s scan chain between %s and %s" [$flop getName] [[scan_source [$flop findITerm SCD]] getName] [$best getName]]
 }
 
-# TIMING AFTER THE EDITS
-# New and changed nets are estimated from placement, and the start's extraction
-# overrides the estimate on every other net.
+# ELECTRICAL REPAIR
+# The kit's limits (fanout 8, slew, load) hold for every net that the ECO made or gave a
+# new load. repair_design mends them with the rest of the design held: every cell of the
+# start and every net that the ECO did not touch is dont_touch while it runs, so it can
+# only buffer and size on touched nets. Its buffers count against the ECO's cells, and a
+# cell of the start that it resizes may move in the legalization after it. Cells are not
+# held: a buffer in front of a held load cannot be inserted (RSZ-3006).
+# Nets are estimated from placement alone here: reading the start's SPEF after the
+# estimate drops the estimate of every net that the SPEF does not name, so new nets then
+# count no wire at all (run r5: revision B's stage read +3.465 ns where sign-off found
+# -0.296 ns behind a 550 um new net).
 estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner ${start_spef}_$corner.spef
+set held {}
+foreach net [$block getNets] {
+  if {(![dict exists $touched [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}) && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
 }
-report_worst_slacks "after the edits, new nets estimated" $report_dir/eco_timing.rpt a
+set repair_before [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set electrical_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || [dict exists $new_names $name]} continue
+  lappend added $inst
+  dict set new_names $name 1
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  incr electrical_buffers
+}
+set electrical_resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+  dict set resized $name 1
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  incr electrical_resized
+}
+puts "electrical repair buffers: $electrical_buffers, start cells resized: $electrical_resized"
+if {$electrical_buffers || $electrical_resized} {
+  legalize_new_cells
+  estimate_parasitics -placement
+}
+set budget 0
+foreach inst $added {
+  if {![is_diode $inst]} { incr budget }
+}
+puts "cells added so far, diodes not counted: $budget"
+if {$budget > 150} {
+  stop "the ECO adds $budget cells, more than the 150 allowed"
+}
+
+# TIMING AFTER THE EDITS
+# Every net is estimated from placement (see above). The final report extracts the
+# routed revision.
+report_worst_slacks "after the edits and electrical repair, estimated" $report_dir/eco_timing.rpt a
 
 # HOLD
 # The flow's hold repair reaches into the locked design and stops on its dont_touch
@@ -702,9 +823,6 @@ for {set round 0} {$round < 4} {incr round} {
 if {$hold_cells} {
   legalize_new_cells
   estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner ${start_spef}_$corner.spef
-  }
 }
 set hold_slack 1e9
 set setup_slack 1e9
@@ -737,105 +855,19 @@ foreach name [dict keys $touched] {
 puts "rerouted nets: $rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-set route_args [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 30 -verbose 1]
-route_with_antennas $route_args $report_dir/eco_antennas.rpt
-set antenna_violations [check_antennas]
-
-# FILL
-# The placer names fill by row and site, so where nothing changed the start's fill
-# comes back under the same names. Fill within a micron of a macro's side goes, as in
-# the final stage.
-filler_placement $fill_cells
-set clearance [expr {round(1.0 * $dbu)}]
-foreach macro [macro_insts] {
-  set box [$macro getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $fill_cells} continue
-    set cell [$inst getBBox]
-    if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
-    if {[$cell xMax] > [$box xMin] - $clearance && [$cell xMin] < [$box xMax] + $clearance} {
-      odb::dbInst_destroy $inst
-    }
+# HAND-OVER
+# Detailed routing and antenna repair run in a session of their own (flow/eco_route.tcl)
+# from the globally routed database, as the base's routing stage does. In one session
+# with the edits, repair_antennas crashed (signal 11 in RepairAntennas::setDiodeLoc)
+# on revision C in run r5.
+write_checkpoint 6_0_eco
+set out [open $flow_dir/6_0_eco_state.tcl w]
+foreach name {start_database start_time before fill eco_cells new_flops port_buffers kept_chains removed_diodes
+              clock_nets rerouted fanout_buffers electrical_buffers electrical_resized hold_cells chained} {
+  if {$name in {eco_cells new_flops}} {
+    puts $out [list set ${name}_count [llength [set $name]]]
+  } else {
+    puts $out [list set $name [set $name]]
   }
-}
-global_connect
-if {[catch {check_placement -verbose} message]} {
-  stop "check_placement: $message"
-}
-
-# COUNTS
-set cells_added 0
-set cells_moved 0
-set cells_resized 0
-set fill_kept 0
-set fill_total 0
-set diodes_added 0
-set start_fill {}
-foreach cell $fill {
-  dict set start_fill [lindex $cell 0] [lrange $cell 1 2]
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[$master getName] in $fill_cells} {
-    incr fill_total
-    if {[dict exists $start_fill $name] && [dict get $start_fill $name] eq [list [$master getName] [$inst getLocation]]} {
-      incr fill_kept
-    }
-    continue
-  }
-  if {![dict exists $before $name]} {
-    incr cells_added
-    if {[is_diode $inst]} { incr diodes_added }
-    continue
-  }
-  lassign [dict get $before $name] old_master location orient
-  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr cells_moved }
-  if {$old_master ne [$master getName]} { incr cells_resized }
-}
-set cells_removed 0
-dict for {name data} $before {
-  if {[$block findInst $name] eq "NULL"} { incr cells_removed }
-}
-
-# The database and DEF are written ahead of any extraction, which drops the router's patches.
-write_checkpoint 6_final
-write_def $flow_dir/6_final.def
-write_verilog -remove_cells $fill_cells $flow_dir/6_final.v
-
-set drc 0
-if {[file exists $report_dir/eco_route_drc.rpt]} {
-  set drc [regexp -all -line {^\s*violation type} [read [open $report_dir/eco_route_drc.rpt]]]
-}
-set out [open $report_dir/eco.rpt w]
-puts $out [format "%-34s %s" "start database" $start_database]
-puts $out [format "%-34s %8d" "patched cone cells" [llength $eco_cells]]
-puts $out [format "%-34s %8d" "new flops" [llength $new_flops]]
-puts $out [format "%-34s %8d" "output port buffers" $port_buffers]
-puts $out [format "%-34s %8d" "cells added" $cells_added]
-puts $out [format "%-34s %8d" "  of them antenna diodes" $diodes_added]
-puts $out [format "%-34s %8d" "cells removed" $cells_removed]
-puts $out [format "%-34s %8d" "  of them antenna diodes" $removed_diodes]
-puts $out [format "%-34s %8d" "cells moved" $cells_moved]
-puts $out [format "%-34s %8d" "cells resized" $cells_resized]
-puts $out [format "%-34s %8d" "fill cells of the start" [llength $fill]]
-puts $out [format "%-34s %8d" "fill cells now" $fill_total]
-puts $out [format "%-34s %8d" "  of them as in the start" $fill_kept]
-puts $out [format "%-34s %8d" "clock leaf nets joined" [dict size $clock_nets]]
-puts $out [format "%-34s %8d" "rerouted nets" $rerouted]
-puts $out [format "%-34s %8d" "routing violations" $drc]
-puts $out [format "%-34s %8d" "antenna violations" $antenna_violations]
-puts $out [format "%-34s %8d" "fanout buffers" $fanout_buffers]
-puts $out [format "%-34s %8d" "hold delay cells" $hold_cells]
-puts $out [format "%-34s %8d s" "run time" [expr {[clock seconds] - $start_time}]]
-puts $out ""
-puts $out "scan chain positions"
-foreach entry $chained {
-  puts $out "  [lindex $entry 0] between [lindex $entry 1] and [lindex $entry 2]"
 }
 close $out
-puts [read [open $report_dir/eco.rpt]]
-puts [read [open $report_dir/eco_timing.rpt]]
-if {$drc || $antenna_violations} {
-  stop "the ECO route left $drc routing and $antenna_violations antenna violations"
-}

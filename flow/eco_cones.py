@@ -328,6 +328,118 @@ def tcl_list(items):
     return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
 
 
+# CONE REMAPPING
+# Every added cell counts against an ECO's budget, and the patched synthesis maps a cone
+# in the context of the whole design. The cones to copy are therefore mapped again on
+# their own, by ABC against the same Liberty and clock period, with the cut points and
+# leaves as inputs and every net that the patch reads as an output. The new mapping
+# stands only if it has fewer cells and ABC proves the two mappings equivalent.
+REMAP_DONT_USE = ["sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1", "sg13g2_sighold",
+                  "sg13g2_antennanp", "sg13g2_ebufn_2", "sg13g2_ebufn_4", "sg13g2_ebufn_8", "sg13g2_einvn_2",
+                  "sg13g2_einvn_4", "sg13g2_einvn_8", "sg13g2_lgcp_1", "sg13g2_slgcp_1"]
+
+
+def remap_cone(netlist, cells, outputs, liberty, period_ps, workdir):
+    cell_set = set(cells)
+    inside = {}
+    for name in cells:
+        out_pin = netlist.output_pin(name)
+        inside[netlist.cells[name]["connections"][out_pin][0]] = name
+    inputs = {}
+    body = []
+
+    def net(bit):
+        bit = netlist.through_buffers(bit)
+        if isinstance(bit, str):
+            return "1'b1" if bit == "1" else "1'b0"
+        if bit in inside:
+            return f"w{bit}"
+        return inputs.setdefault(bit, f"i{len(inputs)}")
+
+    for k, name in enumerate(cells):
+        cell = netlist.cells[name]
+        pins = ", ".join(f".{pin}({net(bits[0])})" for pin, bits in sorted(cell["connections"].items()))
+        body.append(f"  {cell['type']} c{k} ({pins});")
+    outputs = sorted({netlist.through_buffers(bit) for bit in outputs} & set(inside))
+    body += [f"  assign o{k} = w{bit};" for k, bit in enumerate(outputs)]
+    ports = [f"input {n}" for n in inputs.values()] + [f"output o{k}" for k in range(len(outputs))]
+    wires = [f"  wire w{bit};" for bit in inside]
+    original = os.path.join(workdir, "cone.v")
+    with open(original, "w") as handle:
+        handle.write("module cone(" + ", ".join(ports) + ");\n" + "\n".join(wires + body) + "\nendmodule\n")
+    remapped_json = os.path.join(workdir, "cone_remapped.json")
+    dont_use = " ".join(f"-dont_use {cell}" for cell in REMAP_DONT_USE)
+    script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {original}; hierarchy -top cone; flatten -noscopeinfo; "
+              f"techmap; opt -fast; write_blif {workdir}/cone_a.blif; "
+              f"abc -D {period_ps} -liberty {liberty} {dont_use}; opt_clean; write_json {remapped_json}; "
+              f"design -reset; read_liberty -ignore_miss_func {liberty}; read_json {remapped_json}; hierarchy -top cone; "
+              f"flatten -noscopeinfo; techmap; opt -fast; write_blif {workdir}/cone_b.blif")
+    subprocess.run(["yosys", "-q", "-p", script], check=True)
+    module = json.load(open(remapped_json))["modules"]["cone"]
+    new_cells = {name: cell for name, cell in module["cells"].items() if cell["type"].startswith("sg13g2_")}
+    if len(new_cells) != len(module["cells"]):
+        return cells, "the remapping left cells outside the library"
+    # The library's combinational cells drive X or Y, and every other pin is an input.
+    for cell in new_cells.values():
+        cell["port_directions"] = {pin: "output" if pin in ("X", "Y") else "input" for pin in cell["connections"]}
+    result = subprocess.run(["yosys-abc", "-c", f"cec {workdir}/cone_a.blif {workdir}/cone_b.blif"],
+                            capture_output=True, text=True)
+    if "Networks are equivalent" not in result.stdout:
+        return cells, "ABC did not prove the remapped cone equivalent"
+    # Port bits of the remapped module stand for the original nets.
+    bit_of = {}
+    for port, data in module["ports"].items():
+        original_bit = list(inputs)[int(port[1:])] if port[0] == "i" else outputs[int(port[1:])]
+        bit_of[data["bits"][0]] = original_bit
+    drivers = {}
+    for name, cell in new_cells.items():
+        for pin, direction in cell["port_directions"].items():
+            if direction == "output":
+                drivers[cell["connections"][pin][0]] = name
+    for port, data in module["ports"].items():
+        if port[0] == "o" and data["bits"][0] not in drivers:
+            return cells, f"remapped output {port} is not driven by a cell"
+    # Buffers that ABC placed are dropped: their loads read the buffer's input.
+    alias = {}
+    for name, cell in list(new_cells.items()):
+        if BUFFER.match(cell["type"]):
+            out_bit = cell["connections"]["X"][0]
+            if out_bit in bit_of:
+                return cells, "a remapped output is a buffer"
+            alias[out_bit] = cell["connections"]["A"][0]
+            del new_cells[name]
+    if len(new_cells) >= len(cells):
+        return cells, f"the remapping has {len(new_cells)} cells, no fewer"
+
+    fresh = {}
+
+    def translate(bit):
+        while bit in alias:
+            bit = alias[bit]
+        if isinstance(bit, str):
+            return bit
+        if bit in bit_of:
+            return bit_of[bit]
+        return fresh.setdefault(bit, 10 ** 9 + len(fresh))
+
+    names = []
+    for k, (name, cell) in enumerate(sorted(new_cells.items())):
+        new_name = f"eco_remap/c{k}"
+        connections = {pin: [translate(bits[0])] for pin, bits in cell["connections"].items()}
+        if any(isinstance(bits[0], str) for bits in connections.values()):
+            return cells, "the remapping tied a pin to a constant"
+        netlist.cells[new_name] = {"type": cell["type"], "port_directions": cell["port_directions"],
+                                   "connections": connections}
+        netlist.key_of[new_name] = new_name
+        for pin, direction in cell["port_directions"].items():
+            if direction == "output":
+                netlist.driver[connections[pin][0]] = ("pin", new_name, pin)
+        names.append(new_name)
+    for name in cells:
+        del netlist.cells[name]
+    return names, f"{len(cells)} cells mapped again to {len(names)}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--base", required=True, help="synthesized netlist that the start database was built from")
@@ -337,6 +449,7 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--out", required=True, help="Tcl patch")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--period-ps", type=int, default=8333, help="clock period for the cone remapping")
     args = parser.parse_args()
     database_cells = database_names(args.database_cells)
     functions = cell_functions(args.liberty[0])
@@ -454,6 +567,16 @@ def main():
                             best = (cost, value, bit, inverted)
             return best
 
+        def accept(endpoint, best):
+            cost, value, bit, inverted = best
+            chosen.add(bit)
+            if isinstance(bit, tuple):
+                chosen.add(bit[3])
+            if value[0] == "patched":
+                chosen.add(value[1])
+            rewrites[endpoint] = (value, bit, inverted)
+
+        deferred = []
         for endpoint in data_changes:
             if endpoint[0] != "pin" or endpoint not in base.endpoints:
                 continue
@@ -461,8 +584,6 @@ def main():
             new_bit = patched.endpoints[endpoint]
             new = patched_values.get(new_bit)
             differ = old ^ new
-            if not differ:
-                continue
             plain_cost = len(cone([new_bit])[0])
             own_cone = cone([new_bit])[1] - {patched.through_buffers(new_bit)}
             own_cone = sorted(bit for bit in own_cone if isinstance(bit, int))
@@ -476,37 +597,63 @@ def main():
                 values += [(("patched", bit), simulated[bit], 0 if bit in chosen else cost_of(bit)) for bit in own_cone]
                 return values
 
-            best = search(differ, new, candidate_values(patched_values), patched_values, lambda bit: True)
-            # Else the condition may be a new register's output, or its complement, ANDed
+            candidates = []
+            if differ:
+                found = search(differ, new, candidate_values(patched_values), patched_values, lambda bit: True)
+                if found is not None:
+                    candidates.append(found)
+            # The condition may also be a new register's output, or its complement, ANDed
             # with a net that does not depend on it: the old function must hold with the
-            # register at one value, and the rewrite with it at the other.
-            if best is None:
-                for leaf in new_leaf_bits:
-                    for active in (True, False):
-                        idle = forced_values(leaf, not active)
-                        if idle.get(new_bit) != old:
-                            continue
-                        busy = forced_values(leaf, active)
-                        differ_busy = old ^ busy[new_bit]
-                        if not differ_busy:
-                            continue
-                        found = search(differ_busy, busy[new_bit], candidate_values(busy), busy,
-                                       lambda bit: idle.get(bit) == busy.get(bit))
-                        if found is not None:
-                            cost, value, bit, inverted = found
-                            term = ("and", leaf, active, bit, not inverted)
-                            cost += 1 if term not in chosen else -cost_of(bit)
-                            if best is None or cost < best[0]:
-                                best = (cost, value, term, False)
-            if best is None or best[0] >= plain_cost:
+            # register at one value, and the rewrite with it at the other. Forcing the
+            # register also reaches differences that the random patterns alone miss.
+            for leaf in new_leaf_bits:
+                for active in (True, False):
+                    idle = forced_values(leaf, not active)
+                    if idle.get(new_bit) != old:
+                        continue
+                    busy = forced_values(leaf, active)
+                    differ_busy = old ^ busy[new_bit]
+                    if not differ_busy:
+                        continue
+                    found = search(differ_busy, busy[new_bit], candidate_values(busy), busy,
+                                   lambda bit: idle.get(bit) == busy.get(bit))
+                    if found is not None:
+                        cost, value, bit, inverted = found
+                        term = ("and", leaf, active, bit, not inverted)
+                        cost += 1 if term not in chosen else -cost_of(bit)
+                        candidates.append((cost, value, term, False))
+            if not candidates:
                 continue
-            cost, value, bit, inverted = best
-            chosen.add(bit)
-            if isinstance(bit, tuple):
-                chosen.add(bit[3])
-            if value[0] == "patched":
-                chosen.add(value[1])
-            rewrites[endpoint] = (value, bit, inverted)
+            best = min(candidates, key=lambda candidate: candidate[0])
+            if best[0] >= plain_cost:
+                deferred.append((endpoint, candidates))
+                continue
+            accept(endpoint, best)
+
+        # A condition that several endpoints could share (the decode of one address for
+        # a register's bits, say) is dear for the first endpoint and cheap for the rest.
+        # Endpoints left over above are taken together by their shared net, and a group
+        # is rewritten when it costs less than the plain copy of all its cones together.
+        groups = {}
+        for endpoint, candidates in deferred:
+            for candidate in candidates:
+                bit = candidate[2]
+                shared = bit[3] if isinstance(bit, tuple) else bit
+                members = groups.setdefault(shared, {})
+                if endpoint not in members or candidate[0] < members[endpoint][0]:
+                    members[endpoint] = candidate
+        for shared, members in sorted(groups.items(), key=lambda item: -len(item[1])):
+            members = {endpoint: best for endpoint, best in members.items() if endpoint not in rewrites}
+            if len(members) < 2 or shared in chosen:
+                continue
+            shared_cost = cost_of(shared)
+            group_cost = shared_cost + sum(best[0] - shared_cost for best in members.values())
+            plain_cost = len(cone([patched.endpoints[endpoint] for endpoint in members])[0])
+            print(f"eco_cones: a shared condition for {len(members)} endpoints costs {group_cost} cells, "
+                  f"their plain cones {plain_cost}")
+            if group_cost < plain_cost:
+                for endpoint, best in members.items():
+                    accept(endpoint, best)
         checks = []
         for endpoint, (value, bit, inverted) in rewrites.items():
             select = condition_expression(bit)
@@ -545,6 +692,15 @@ def main():
             rejected.update(unproven)
         else:
             sys.exit("eco_cones: cut points still unproven after six rounds")
+
+        read_nets = [patched.endpoints[e] for e in data_changes if e not in rewrites]
+        for value, bit, _ in rewrites.values():
+            read_nets += [bit[1], bit[3]] if isinstance(bit, tuple) else [bit]
+            if value[0] == "patched":
+                read_nets.append(value[1])
+        copied_cells = len(cells)
+        cells, remap_note = remap_cone(patched, cells, read_nets, args.liberty[0], args.period_ps, workdir)
+        print(f"eco_cones: cone remapping: {remap_note}")
 
     base_leaves = {base.key_of[name] for name in base.cells if base.is_leaf(name)}
     patched_leaves = {patched.key_of[name] for name in patched.cells if patched.is_leaf(name)}
@@ -679,6 +835,7 @@ def main():
             ("changed clock pins", len(clock_changes)),
             ("new flops", len(new_flops)),
             ("removed flops", len(removed_flops)),
+            ("cone cells as synthesized", copied_cells),
             ("patched cone cells", len(cells)),
             ("cut points on existing nets", len(cuts)),
             ("inverters at cut points", len(inverters)),
