@@ -38,6 +38,25 @@ foreach corner $corners {
 }
 report_worst_slacks "start, extracted" $report_dir/eco_timing.rpt w
 
+# Nets whose extracted load or slew in the start is above half the limit. New loads on
+# them hang off a buffer of their own beside the driver (ELECTRICAL REPAIR below), so
+# that the net gains a short stub and the buffer drives the new wire. The placement
+# estimate reads long routed nets low: in a trial of revision B on run r5,
+# u_regs.wdata_q[6], at 0.218 pF of 0.3 in the start, took one load 200 um away from
+# its others, passed repair_design on the estimate and came out at 0.31 pF extracted.
+set near_limit {}
+foreach kind {capacitance slew} {
+  report_check_types -max_$kind -max_count 5000 -digits 4 > $report_dir/eco_start_near_$kind.rpt
+  foreach line [split [read [open $report_dir/eco_start_near_$kind.rpt]] "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> pin limit value] && $value > 0.5 * $limit} {
+      foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin]] {
+        dict set near_limit [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+  }
+}
+puts "start nets near their load or slew limit: [dict size $near_limit]"
+
 # START STATE
 set before {}
 set fill {}
@@ -720,6 +739,32 @@ foreach flop $new_flops {
 # estimate drops the estimate of every net that the SPEF does not name, so new nets then
 # count no wire at all (run r5: revision B's stage read +3.465 ns where sign-off found
 # -0.296 ns behind a 550 um new net).
+set load_buffers 0
+foreach name [dict keys $near_limit] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $touched $name] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} continue
+  set pins {}
+  foreach iterm [net_loads $net] {
+    if {[string match *dbBTerm* $iterm] || ![dict exists $new_names [[$iterm getInst] getName]]} continue
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {![llength $pins]} continue
+  lassign [$driver getAvgXY] found x y
+  set buffer ${eco_name}_load$load_buffers
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 -buffer_name $buffer -net_name ${buffer}_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set inst [[net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+  if {![string match *${buffer}* [$inst getName]]} { stop "load buffer $buffer was not made" }
+  lappend added $inst
+  dict set new_names [$inst getName] 1
+  foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+  puts "$name: [llength $pins] new loads behind $buffer"
+  incr load_buffers
+}
+if {$load_buffers} { legalize_new_cells }
+
 estimate_parasitics -placement
 set held {}
 foreach net [$block getNets] {
@@ -863,7 +908,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 write_checkpoint 6_0_eco
 set out [open $flow_dir/6_0_eco_state.tcl w]
 foreach name {start_database start_time before fill eco_cells new_flops port_buffers kept_chains removed_diodes
-              clock_nets rerouted fanout_buffers electrical_buffers electrical_resized hold_cells chained} {
+              clock_nets rerouted fanout_buffers load_buffers electrical_buffers electrical_resized hold_cells chained} {
   if {$name in {eco_cells new_flops}} {
     puts $out [list set ${name}_count [llength [set $name]]]
   } else {
