@@ -77,6 +77,18 @@ The bench of the base passes on revision B in 11 of its 12 runs. Its registers r
 
 Two cases at the edges of these rules run inside existing runs. In iteration_gate, CTRL is written with its reg_ack one clk edge before the sequencer takes symbol 1 and on the edge that takes symbol 2, and the outputs must show the new ``g`` for symbol 1 and the old one for symbol 2. An idle sequencer takes a buffer on the fifth clk edge after the chan_clk edge that accepts the symbol's last sample, and the bench places both writes from that edge. The two outcomes hold together only when the count is right. The run fails when u_seq takes the value being written in the take's cycle, or takes CTRL [6:4] one cycle late. In saturate_full_scale, chan_rst_n falls right behind the acceptance of a full-scale sample, which is still in the FIFO when the reset reaches the read side. The interface allows one pop of it in that cycle, so we clear STATUS [3] with reg_ack on the eighth clk edge after the assertion, and the flag must then read 0 during the reset and after the release. The run fails when the read side keeps popping through its clear, or keeps its pointer through the clear and pops the discarded word after the release. With the flag clear before such a reset, the interface leaves its value after the reset open, so the bench does not check it there.
 
+The ECO stage
+-------------
+
+flow/eco.tcl edits the start's routed database and routes it globally, and flow/eco_route.tcl routes it in detail in a second session, repairs antennas, fills and counts. In order:
+
+- Patch. flow/eco_cones.py compares the start's netlist with the synthesis of the patched copy, finds the changed endpoints, rewrites an endpoint as one gate in front of its old net where the new function is the old one except under a condition (an enable style), and copies the rest of each changed cone back to cut points, nets that an existing gate already drives with the same function. A condition shared by several endpoints is charged once to the group. Simulation proposes, and ABC proves every cut point and every rewrite. The cones to copy are then mapped again on their own by ABC against the same Liberty and clock period, and the new mapping stands only when it has fewer cells and ABC's ``cec`` proves it equivalent to the synthesized one (revision B: 126 cells to 95). Each check rejects a changed netlist: a cone file with one AND cover turned into an OR gave ``cec`` a counterexample.
+- Edits. New flops come in as scan flops, old cone cells that no longer reach a load are removed with their antenna diodes, and an endpoint that its old cone reached through buffers or delay cells of its own keeps them, with the new cone driving the first.
+- Placement. New cells are seeded at the mean of their pins and legalized with every other cell locked. A new flop joins the clock leaf nearest to its seed with room under the fanout limit of 8 and moves among that leaf's flops, and enters a scan chain beside the nearest flop of its domain.
+- Electrical. A new net with more than 8 loads keeps its nearest loads and gives the rest to as few buffers as the limit allows. A new input takes the copy of its signal's buffer tree nearest to it that has room. New loads on a start net whose extracted load or slew is above half its limit hang off a buffer beside the driver. repair_design then runs with every net that the ECO did not touch held dont_touch.
+- Timing. Nets are estimated from placement, and flop inputs on new or rewired nets get a delay cell of their own where hold misses, in up to four rounds. The stage stops when such an input misses setup or hold on the estimate.
+- Routing. Every touched net and every net with a non-default rule loses its wires, global routing runs incrementally, and the database is written. The second session routes in detail, repairs antennas with diodes in up to three rounds, places fill and counts added, removed, moved and resized cells against the start.
+
 Layout on run r5
 ----------------
 
