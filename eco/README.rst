@@ -54,7 +54,7 @@ Each revision copy was synthesized with flow/synth.tcl. The table compares its s
      - u_ingest +19, u_regs +7
      - 45 cells: 39 in the cones, 4 inverters, 2 flops
 
-Both are under the limit of 150 cells. Buffers that placement adds are not counted yet. In ECO 1 the shift and compare take about 70 of the cells, and the read-back of CTRL [6:4] 22.
+Both are under the limit of 150 cells before layout; the buffers and hold cells that the layout stage adds are in Layouts below. In ECO 1 the shift and compare take about 70 of the cells, and the read-back of CTRL [6:4] 22.
 
 The first form of ECO 1 left ``e1`` out in u_combine and added the gate to u_lane_sum's amplitude load. The cone comparison then rebuilt the D logic of each of those flops, and a first layout trial on the previous database missed setup by 0.188 ns on the ``acc_re`` path, which had 0.003 ns of slack.
 
@@ -71,7 +71,7 @@ The first form of ECO 1 left ``e1`` out in u_combine and added the gate to u_lan
      - ``amp_zero``, 2 ``in_window``, 3 ``reg_rdata``
      - 136
 
-At the repair database, with placement parasitics at the slow corner, the changed endpoints of the base had 5.39 ns (``in_window``), 5.63 ns (``amp_zero``) and 2.46 ns (``reg_rdata[6:4]``) of setup slack. The layout ECO stage has not been run on this form.
+At the repair database, with placement parasitics at the slow corner, the changed endpoints of the base had 5.39 ns (``in_window``), 5.63 ns (``amp_zero``) and 2.46 ns (``reg_rdata[6:4]``) of setup slack. Layouts below gives the routed figures.
 
 The bench of the base passes on revision B in 11 of its 12 runs. Its registers run expects CTRL [6:4] to read 0 after a write of ones, so it fails until the bench patch reads the field back. With the bench patches all 12 runs of each revision pass, iteration_gate included. The iteration_gate run fails when the new ``amp_zero`` term or ``window_off`` is left out. The model of ECO 1's bench patch stores ``e1 = 0`` for a gated user's first pass, as the RTL does. Sign-off's design and bench checks pass on both revisions, with 12 runs each (20 and 21 s of bench in the CI run of commit aa7de01, against the 40 s the command asks for).
 
@@ -89,9 +89,30 @@ flow/eco.tcl edits the start's routed database and routes it globally, and flow/
 - Timing. Nets are estimated from placement, and flop inputs on new or rewired nets get a delay cell of their own where hold misses, in up to four rounds. The stage stops when such an input misses setup or hold on the estimate.
 - Routing. Every touched net and every net with a non-default rule loses its wires, global routing runs incrementally, and the database is written. The second session routes in detail, repairs antennas with diodes in up to three rounds, places fill and counts added, removed, moved and resized cells against the start.
 
-Layout on run r5
-----------------
+Layouts
+-------
 
-Revision B was built on run r5's final database. The stage added 146 cells by sign-off's count (129 cone cells, 7 flops and 10 fanout buffers; its own count of 172 includes 26 antenna diodes), removed 20 and moved none, within the limit of 150 added cells. Its sign-off run failed setup (-0.296 ns into ``u_regs.reg_rdata[5]`` through a unit-drive cone gate with 2.87 ns of slew) and electrical (fanout 10 on ``u_regs.addr_q`` cut points, two flop outputs just over 0.3 pF), and passed equivalence, the RTL comparison, the frozen checks and LVS. The stage has no electrical or setup repair yet, and its antenna repair uses diodes. runs/closure.rst has the figures.
+Run r5 built revision B on its final database with the first form of the stage: 146 cells added by sign-off's count, sign-off failed setup (-0.296 ns into ``u_regs.reg_rdata[5]`` through a unit-drive gate with 2.87 ns of slew) and electrical (fanout 10 on ``u_regs.addr_q``, two flop outputs just over 0.3 pF). Revision C's stage then crashed inside the router's antenna repair. runs/closure.rst follows each cause to its fix.
 
-Revision C plans its cut points on revision B's final netlist, because revision B's own synthesis names its gates differently from revision B's database. It planned 36 cone cells, 2 inverters and 2 flops, and then the stage crashed inside the router's antenna repair after detailed routing, so revision C has no layout yet.
+Run r6 (runs/signoff-r6.rst) built both revisions with the stage as described above, revision B on the base of run r5 rebuilt byte for byte and revision C on revision B, and both gave SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run r6
+     - revision B (ECO 1)
+     - revision C (ECO 2)
+   * - cells added (sign-off's count, limit 150)
+     - 124: 95 cone cells, 2 enable gates, 1 inverter, 7 flops, 4 fanout, 7 load and 5 repair buffers, 3 hold cells
+     - 52: 36 cone cells, 1 inverter, 2 flops, 12 load buffers, 1 hold cell
+   * - antenna diodes (not counted)
+     - 23
+     - 25
+   * - cells moved (limit 200), removed
+     - 0, 17
+     - 0, 5
+   * - setup (slow), hold (fast), sign-off
+     - +0.122 ns, +0.040 ns
+     - +0.121 ns, +0.040 ns
+
+Revision C plans its cut points on revision B's final netlist, because revision B's own synthesis names its gates differently from revision B's database.

@@ -1,7 +1,7 @@
 Closure record
 ==============
 
-This record follows each class of violation from run r2e, the first design with a whole sign-off run, to run r5, the release run, which carries every fix below and gave SIGNOFF PASS for the base (runs/signoff-r5.rst). Run r4 had the same fixes up to the routed repair and was stopped there when its machine was replaced. The detailed records are the files named in each section. Figures are at the slow corner unless a corner is named.
+This record follows each class of violation from run r2e, the first design with a whole sign-off run, to run r5, which gave SIGNOFF PASS for the base (runs/signoff-r5.rst), and run r6, which rebuilt that base byte for byte and signed off the base and both ECO revisions (runs/signoff-r6.rst). Run r4 had the same fixes up to the routed repair and was stopped there when its machine was replaced. The detailed records are the files named in each section. Figures are at the slow corner unless a corner is named.
 
 Setup and hold
 --------------
@@ -47,7 +47,7 @@ ECOs
 
 - ECO 1 as first written changed u_combine's 64 accumulator flops and u_lane_sum's 32 amplitude flops, and the ECO stage planned about 340 added cells against the limit of 150. On r2e's database its trial also missed setup by 0.188 ns on the accumulator path, which had 0.003 ns of slack. Redesigned to force the zero through u_seq's amp_zero pulse and to close the lanes' correlation window for a gated user's first pass, it changes six existing registers and plans 136 cells.
 - ECO 2 on r2e's database added 38 cells and moved none by sign-off's frozen count, routed with no DRC or antenna violation, and kept setup and hold at the start's figures.
-- Revision B (ECO 1) on r5's database: 146 cells added by sign-off's count (limit 150, passed), 20 removed and none moved. The stage's own count is 172, since it counts the 26 antenna diodes of its three antenna rounds with the 129 cone cells, 7 flops and 10 fanout buffers. Its sign-off run passed 27 checks, among them design, bench, gatesim, mutants, equiv, rtl, frozen (the 7 added flops listed), crossings, DRC, LVS, power and IR, and failed setup and electrical:
+- Run r5, revision B (ECO 1) on r5's database: 146 cells added by sign-off's count (limit 150, passed), 20 removed and none moved. The stage's own count is 172, since it counts the 26 antenna diodes of its three antenna rounds with the 129 cone cells, 7 flops and 10 fanout buffers. Its sign-off run passed 27 checks, among them design, bench, gatesim, mutants, equiv, rtl, frozen (the 7 added flops listed), crossings, DRC, LVS, power and IR, and failed setup and electrical:
 
   ::
 
@@ -61,15 +61,17 @@ ECOs
            fail setup/func/slow_1p08V_125C: -0.2961 ns (at least 0), u_regs/addr_q[2]$_DFF_PN0_/Q to
                 u_regs/reg_rdata[5]$_DFF_PN0_/D; 1 of 9711 endpoints miss
 
-  Cause: the stage copies the synthesized cones at unit drive, joins them to existing nets at its cut points (u_regs' address and write-data registers, pass_power), and splits the fanout of new nets only. It has no electrical or setup repair, and its own check of the new paths read +3.465 ns on placement estimates. Fix, not made: a resizer pass on the touched nets before the reroute. Sizing costs no added cell, but the nine fanout misses need buffers or other cut points, and only four cells of the limit are left.
-- Revision C (ECO 2) on revision B: the first try stopped on ``u_regs/_500_ has no pin X``, because its cut points came from revision B's own synthesis, whose gate names differ from revision B's database. The planner now reads revision B's final netlist (commit 7608429) and plans 36 cone cells, 2 inverters and 2 flops. The second try crashed inside the router's antenna repair after detailed routing (signal 11 in ``RepairAntennas::setDiodeLoc``), so revision C has no database. The cause is not found. A copy of the stage with one repair iteration a round, as the router's warning GRT-0121 asks after detailed routing, crashed at the same place, so the iteration count is not the cause. A suspect that was not tested is the old cone cells that the stage destroys, among them antenna diodes of revision B, while the global router still holds their nets.
+  Cause: the stage copies the synthesized cones at unit drive, joins them to existing nets at its cut points (u_regs' address and write-data registers, pass_power), and splits the fanout of new nets only. It has no electrical or setup repair, and its own check of the new paths read +3.465 ns on placement estimates. Fix, run r6 (below). Sizing costs no added cell, but the nine fanout misses need buffers or other cut points, and only four cells of the limit are left.
+- Run r5, revision C (ECO 2) on revision B: the first try stopped on ``u_regs/_500_ has no pin X``, because its cut points came from revision B's own synthesis, whose gate names differ from revision B's database. The planner now reads revision B's final netlist (commit 7608429) and plans 36 cone cells, 2 inverters and 2 flops. The second try crashed inside the router's antenna repair after detailed routing (signal 11 in ``RepairAntennas::setDiodeLoc``), so revision C has no database. The cause is not found. A copy of the stage with one repair iteration a round, as the router's warning GRT-0121 asks after detailed routing, crashed at the same place, so the iteration count is not the cause. A suspect that was not tested is the old cone cells that the stage destroys, among them antenna diodes of revision B, while the global router still holds their nets.
+- Run r6 (runs/signoff-r6.rst). Causes found in r5's databases and fixed in the ECO stage: the sweep of the old cones had removed the base's buffers between the register file's read logic and its output flops, so a unit-drive gate drove 550 um of wire (endpoints now keep their buffer chains); the stage's +3.465 ns came from reading the start's SPEF after the placement estimate, which left the new nets without wire (the estimate now stands alone); the fanout misses came from new inputs on full nets and buffer copies (inputs now take a copy with room, and repair_design runs on the touched nets with the rest held); the two load misses came from new loads far out on nets already long in the start (such loads now hang off a buffer beside the driver). The buffers were paid for by mapping the copied cones again, kept only when ABC's ``cec`` proves the new mapping equivalent (126 cells to 95 in revision B). Revision C's crash came in the session that had edited the netlist; routing and antenna repair now run in a second session from the globally routed database, as in the base flow, and the antenna rounds then ran through. Revision B: 124 cells added, 0 moved, setup +0.122 ns, hold +0.040 ns, no electrical miss, SIGNOFF PASS. Revision C: 52 added, 0 moved, setup +0.121 ns, hold +0.040 ns, SIGNOFF PASS. Every own check passed on both.
 - Earlier trials: on r2e's database, ECO 2 added 38 cells and routed clean, and the first form of ECO 1 missed setup by 0.188 ns and planned 338 cells.
 
 Not run or unchecked
 --------------------
 
-- No ``make signoff`` of one unchanged commit from an empty checkout has been made. Run r5's stages after detailed routing were redone in its checkout after three fixes (runs/signoff-r5.rst).
-- The record check of r5 compared nothing, since r5 wrote runs/signoff.csv.
-- Revision C was not signed off and has no database. The own checks on revision B were run by hand after its sign-off run (``make revision_checks REV=eco1``) and passed: xprop, scan shift through 8 chains of 4,342 flops, clock tree, targets and the scan-chain check.
-- The hand-off views were built for the base and for revision B, and no chip-level tool has read them.
+- Run r6 is one checkout begun empty, but with two make calls: ``make final`` at commit 802d782 and ``make signoff`` after a pull to commit 3fbc3d9, whose changes were in the ECO stage and documents only, so no base stage was redone (runs/signoff-r6.rst). Its base is byte for byte run r5's.
+- The record check compared nothing in run r6, since it wrote runs/signoff.csv.
 - The sign-off lock check had nothing to compare in the release checkout; ``signoff lock`` in the working checkout passed.
+- No chip-level tool has read the hand-off views.
+- The rule that buffers new loads on start nets above half their limit rests on one trial (wdata_q[6] in revision B), not on a bound.
+- The stage's repair_design and hold decisions use placement estimates; the routed figures come from the final report's extraction and from sign-off.

@@ -25,3 +25,8 @@ r5c,a8e795f,6_final,-0.067,-0.074,0.024,0,0,,trunk nets routed again on their ow
 r5,49a66fd,signoff,0.122,0.000,0.040,0,0,709770,SIGNOFF PASS for the base; last SRAM clock stage in the check's measure; SRAM clocks 0.28 to 0.40 ns early; skew 0.450 ns; insertion 2.620 ns; power 42.0 mW; IR 0.11%; all own checks pass; runs/signoff-r5.rst
 r5-eco1,49a66fd,signoff,-0.296,,0.039,,0,711551,revision B on r5: 146 cells added by sign-off count (the stage counts 172 with 26 antenna diodes) against 150; setup and electrical fail on ECO cells at u_regs; frozen, equiv, rtl, LVS pass
 r5-eco2,7608429,6_final_eco,,,,,,,revision C on revision B: 40 cells planned; the stage crashed in repair_antennas (signal 11) after detailed routing
+r6a-eco1,f3400b8,signoff,0.122,0.000,0.040,0,0,711675,revision B on r5's base with the reworked ECO stage: SIGNOFF PASS; 124 cells added by sign-off's count (95 remapped cone cells; 23 antenna diodes not counted); 0 moved; all own checks pass; runs/signoff-r6.rst
+r6a-eco2,f3400b8,signoff,0.121,0.000,0.040,0,0,712459,revision C on r6a's revision B: SIGNOFF PASS; 52 cells added; 0 moved; routing and antenna repair in their own session (r5's crash gone); all own checks pass
+r6,3fbc3d9,signoff,0.122,0.000,0.040,0,0,709770,empty checkout: make final at 802d782 rebuilt r5's base byte for byte; make signoff after a pull to 3fbc3d9 (ECO stage and documents only): SIGNOFF PASS for the base
+r6-eco1,3fbc3d9,signoff,0.122,0.000,0.040,0,0,711675,revision B in run r6: SIGNOFF PASS; byte for byte r6a's layout; 124 added 0 moved 17 removed; all own checks pass
+r6-eco2,3fbc3d9,signoff,0.121,0.000,0.040,0,0,712459,revision C in run r6: SIGNOFF PASS; byte for byte r6a's layout; 52 added 0 moved 5 removed; all own checks pass
