@@ -8,7 +8,7 @@ The picture is the routed GDS of run r5 (flow of commit 49a66fd; run r6 rebuilt 
 
 ## Status
 
-All three revisions are signed off. Run r6 gave SIGNOFF PASS for the base (revision A, ulr_rx), revision B (ECO 1, ulr_rx-eco1) and revision C (ECO 2, ulr_rx-eco2) in one `make signoff`, and every own check passed on each final database (runs/signoff-r6.rst). Release 1.1 is the commit that adds run r6's records (runs/signoff-r6.rst); release 1.0 (commit 114421d) was the base alone.
+All three revisions are signed off. Run r6 gave SIGNOFF PASS for the base (revision A, ulr_rx), revision B (ECO 1, ulr_rx-eco1) and revision C (ECO 2, ulr_rx-eco2) in one `make signoff`, and every own check passed on each final database (runs/signoff-r6.rst). Release 1.1 is commit 605b84a, which adds run r6's records; release 1.0 (commit 114421d) was the base alone.
 
 Run r6 began in an empty checkout of commit 802d782 with `make final`, which rebuilt the base byte for byte as run r5 had built it (same final DEF and netlist). The checkout was then pulled to commit 3fbc3d9, which changed only the ECO stage and documents, and `make signoff SIGNOFF_FLAGS=--record` found every base stage current, signed off the base, built and signed off both revisions, and ran the own checks. The figures in this README come from run r6 at commit 3fbc3d9 unless a row names another run.
 
@@ -104,6 +104,6 @@ The flow's stages after detailed routing are the routed repair (5_3, extracted e
 
 ## Releases
 
-Release 1.1 is the commit that adds run r6's records (runs/signoff-r6.rst): the base and revisions B and C of run r6, each signed off, with their GDS, and with the LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode of all three built by `make handoff` (doc/integration.rst). Run r6 ran at commit 3fbc3d9; the commits after it hold only its records and documents. Its figures are the tables above.
+Release 1.1 is commit 605b84a, which adds run r6's records (runs/signoff-r6.rst): the base and revisions B and C of run r6, each signed off, with their GDS, and with the LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode of all three built by `make handoff` (doc/integration.rst). Run r6 ran at commit 3fbc3d9; the commits after it hold only its records and documents. Its figures are the tables above.
 
 Release 1.0 was commit 114421d: the base alone, from run r5, while the ECO stages were not closed. Run r6 rebuilt that base byte for byte, so release 1.1's base is release 1.0's.
