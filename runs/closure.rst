@@ -75,4 +75,4 @@ Not run or unchecked
 - No chip-level tool has read the hand-off views.
 - The rule that buffers new loads on start nets above half their limit rests on one trial (wdata_q[6] in revision B), not on a bound.
 - The stage's repair_design and hold decisions use placement estimates; the routed figures come from the final report's extraction and from sign-off.
-- The ECO stage's stop at more than 150 added cells has not been seen to fire; no revision came near it after the cone remapping.
+- The ECO stage's stop at more than 150 added cells has not fired in a real run; no revision came near it after the cone remapping. A copy of flow/eco.tcl with the comparison lowered to 100 (its message still names 150), run on run r6's base for revision B, stopped with exit code 1 at 121 cells.
