@@ -26,6 +26,7 @@ stimulus = load("ulr_signal", "signal.py")
 ROOT = HERE.parent
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 model/gen_cases.py"
+LANES = 2
 
 USERS = ulr.USERS
 SLOT = ulr.SLOT
@@ -106,14 +107,14 @@ def llr_word(pair):
 class Case:
     """One run: its script, its samples and the reference model that follows it."""
 
-    def __init__(self, name, chan_phase_ps, watchdog_us, lanes=2):
+    def __init__(self, name, chan_phase_ps, watchdog_us, lanes=None):
         self.name = name
         self.chan_phase_ps = chan_phase_ps
         self.watchdog_us = watchdog_us
         self.words = []
         self.samples = []
         self.checks = 0
-        self.model = ulr.UlrModel(lanes)
+        self.model = ulr.UlrModel(LANES if lanes is None else lanes)
         self.strobes = 0
         self.processed = 0
         self.dropped = 0
@@ -667,12 +668,17 @@ def case_iteration():
     case.process(symbols, [3])
     d = case.model.last_d[strong]
     e1 = case.model.last_e1[strong]
-    assert d != (0, 0)
     alone = ulr.UlrModel()
     for u in range(USERS):
         alone.write_track(u, state[u])
     alone.update_track(strong, e1)
-    assert alone.read_track(strong) != case.model.read_track(strong)
+    if case.model.lanes == 2:
+        assert d != (0, 0)
+        assert alone.read_track(strong) != case.model.read_track(strong)
+    else:
+        # LANES = 1 has no second iteration, so the word must follow e1 alone
+        assert d is None
+        assert alone.read_track(strong) == case.model.read_track(strong)
 
     clamps = set()
     for user in edges:
@@ -1216,7 +1222,21 @@ BUILDERS = {
 
 
 def main(argv):
-    names = argv[1:] or list(BUILDERS)
+    global CASES, COMMAND, LANES
+    names = argv[1:]
+
+    # LANES = 1 cases go to a folder of their own
+    if names[:1] == ["--lanes"]:
+        if names[1:2] not in (["1"], ["2"]):
+            print("--lanes takes 1 or 2", file=sys.stderr)
+            return 2
+        LANES = int(names[1])
+        names = names[2:]
+        if LANES != 2:
+            CASES = ROOT / "tests" / f"cases_lanes{LANES}"
+            COMMAND = f"python3 model/gen_cases.py --lanes {LANES}"
+
+    names = names or list(BUILDERS)
     for name in names:
         if name not in BUILDERS:
             print(f"unknown case {name}; known: {' '.join(BUILDERS)}", file=sys.stderr)
