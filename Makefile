@@ -302,10 +302,18 @@ signoff: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $
 clean:
 	rm -rf $(FLOW_DIR)
 
+# LANES = 1 BENCH
+# The sign-off bench builds only the default LANES = 2, so this builds the DUT at LANES = 1 in
+# build/bench_lanes1 and runs all twelve cases of tests/cases_lanes1 on it. It fails when a run fails.
+bench_lanes1:
+	LANES=1 tb/run.sh
+.PHONY: bench_lanes1
+
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutant checks, the flow through detailed placement, the early sign-off run and the floorplan check.
+# Bench, coverage and mutant checks, the LANES = 1 bench, the flow through detailed placement, the early sign-off run and the floorplan check.
 ci:
 	signoff run signoff/ulr_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+	$(MAKE) bench_lanes1
 	$(MAKE) build/eco1/src/design.json build/eco2/src/design.json
 	signoff run signoff/ulr_rx_eco1.toml --only design,bench --out build/signoff/ci_eco1
 	signoff run signoff/ulr_rx_eco2.toml --only design,bench --out build/signoff/ci_eco2
