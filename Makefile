@@ -309,6 +309,20 @@ bench_lanes1:
 	LANES=1 tb/run.sh
 .PHONY: bench_lanes1
 
+# SYNTHESIS AT EITHER LANES
+# flow/synth.tcl alone, without layout, on the RTL at LANES = SYNTH_LANES, in build/synth_lanesN.
+# read_slang takes the parameter from RTL_FILES, which the script passes to it whole.
+# scripts/synth_lanes.tcl supplies a command that the flow's script lacks at LANES = 1.
+SYNTH_LANES ?= 1
+synth_lanes:
+	@mkdir -p build/synth_lanes$(SYNTH_LANES)
+	@echo "synth_lanes$(SYNTH_LANES): log in build/synth_lanes$(SYNTH_LANES)/synth.log"
+	@env FLOW_DIR=build/synth_lanes$(SYNTH_LANES) RTL_FILES="-G LANES=$(SYNTH_LANES) $(RTL)" \
+	  $(YOSYS) -c scripts/synth_lanes.tcl > build/synth_lanes$(SYNTH_LANES)/synth.log 2>&1 || \
+	  { tail -20 build/synth_lanes$(SYNTH_LANES)/synth.log; exit 1; }
+	@cat build/synth_lanes$(SYNTH_LANES)/reports/synth_units.rpt
+.PHONY: synth_lanes
+
 # CONTINUOUS INTEGRATION
 # Bench, coverage and mutant checks, the LANES = 1 bench, the flow through detailed placement, the early sign-off run and the floorplan check.
 ci:
