@@ -179,6 +179,24 @@ Unit plan
 
 ``LANES`` (1 or 2, default 2) is the only sizing parameter. At ``LANES = 1`` u_lane1 is not built and u_lane0 reads both banks of the working buffer in turn.
 
+The bench builds the block at ``LANES = 1`` with ``make bench_lanes1`` and runs all twelve cases against the model's results for that size. We take the symbol time from the workload run, and the cell count from ``make synth_lanes SYNTH_LANES=1``, which is the flow's synthesis without layout. The ``LANES = 2`` column comes from the sign-off bench and from the same synthesis command with ``SYNTH_LANES=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``LANES = 1``
+     - ``LANES = 2``
+   * - symbol time, workload run
+     - 26,334 cycles
+     - 26,669 cycles
+   * - standard cells after synthesis
+     - 23,926 (3,635 flops, 33 clock gates)
+     - 34,574 (4,335 flops, 40 clock gates)
+   * - standard-cell area after synthesis
+     - 378,357 um2
+     - 513,598 um2
+
 Memories
 --------
 

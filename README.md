@@ -66,7 +66,7 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - The hand-off views were built for all three revisions of run r6; no chip-level tool has read them.
 - Metal1 carries pin access and the rails only.
 - Surviving mutants, each argued to change nothing at the ports in any legal use and not proven: u_ingest.store stuck at 1 in the even write enable, host_op bit 0 stuck at 0 in u_track's read compare, and a clock-gate enable in u_combine (base and revisions); in revisions B and C also u_seq.pass_gated without its reset: the reset synchronizer holds the internal reset over the first clk edge after rst_n rises, and gate_shift, held at 0 by that reset, makes the flop's next state 0, so it is 0 when the reset ends (scan mode, which passes rst_n straight through, aside).
-- The bench cannot set LANES, so LANES = 1 is covered by the model's self-checks only.
+- The sign-off bench builds only LANES = 2. LANES = 1 runs the same twelve cases in `make bench_lanes1`, with results from the model at that size, and is synthesized by `make synth_lanes` but not laid out.
 - The interface leaves STATUS [3] after chan_rst_n open when one of the last eight samples accepted was at full scale, so the bench checks the flag after such a reset only after a clear late enough to follow every allowed pop.
 - The IR figure feeds every TopMetal1 pin shape of each supply as an ideal source, so the chip's own share of the drop comes on top.
 
@@ -75,7 +75,7 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - `doc/`: specification, interface (ports and registers), integration notes and design review.
 - `rtl/`: SystemVerilog, one module per file. `LANES` (1 or 2, default 2) is the only parameter.
 - `model/`: bit-accurate reference model, stimulus generator and the test-case generator.
-- `tb/`, `tests/cases/`: the self-checking top-level testbench and its generated cases.
+- `tb/`, `tests/cases/`: the self-checking top-level testbench and its generated cases; `tests/cases_lanes1/` holds the cases for LANES = 1.
 - `constraints/`: SDC for the func and shift modes.
 - `flow/`: Yosys and OpenROAD scripts, one per stage, driven by the `Makefile`.
 - `scripts/`: the project's own checks.
@@ -90,7 +90,7 @@ The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make ci
 
-runs the sign-off command's lock, design, bench, coverage and mutant checks, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check. `.ci/run` installs what is missing and calls it. A fresh clone of commit 3fbc3d9 passed it with an empty HOME on 4 threads in 552 s.
+runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check. `.ci/run` installs what is missing and calls it. A fresh clone of commit 3fbc3d9 passed it with an empty HOME on 4 threads in 552 s.
 
 ## Sign-off and hand-off
 
