@@ -212,9 +212,28 @@ $(FLOW_DIR)/handoff/ulr_rx.lef: $(FLOW_DIR)/7_handoff.hash
 	$(call run,7_handoff_fast,env CORNER=fast $(OPENROAD) -no_init -exit flow/handoff.tcl)
 	$(call run,7_handoff_typ,env CORNER=typ $(OPENROAD) -no_init -exit flow/handoff.tcl)
 
-# Revisions B and C (eco/eco.mk) are built first where they are missing or stale.
+# Revisions B and C (eco/eco.mk) are built first where they are missing or stale. Each
+# revision's views are then read back as the chip level reads them, against its routed
+# netlist and GDS, and any failed comparison fails the target.
+STA ?= sta
 handoff: $(FLOW_DIR)/handoff/ulr_rx.lef eco1_handoff eco2_handoff
+	@status=0; \
+	for rev in base eco1 eco2; do \
+	  flow=$$( [ $$rev = base ] && echo $(FLOW_DIR) || echo build/$$rev/flow ); \
+	  out=$$( [ $$rev = base ] && echo build/checks/handoff || echo build/checks/$$rev/handoff ); \
+	  $(KLAYOUT_PYTHON) scripts/handoff_check.py --handoff $$flow/handoff --gds $$flow/6_final.gds \
+	    --map $(PLATFORM)/sg13g2.map --out $$out --openroad $(OPENROAD) --sta $(STA) > /dev/null || status=1; \
+	  head -n 1 $$out/report.txt; \
+	done; \
+	exit $$status
 .PHONY: handoff
+
+# The read-back on a copy of the base's views with one arc taken out of a model and one
+# pin moved in the abstract, which must fail.
+handoff_tamper: $(FLOW_DIR)/handoff/ulr_rx.lef
+	$(KLAYOUT_PYTHON) scripts/handoff_tamper.py --handoff $(FLOW_DIR)/handoff --gds $(FLOW_DIR)/6_final.gds \
+	  --map $(PLATFORM)/sg13g2.map --out build/checks/handoff_tamper --openroad $(OPENROAD) --sta $(STA)
+.PHONY: handoff_tamper
 
 # CHECKS
 check: $(FLOW_DIR)/3_place.odb

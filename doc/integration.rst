@@ -82,7 +82,9 @@ Hand-off views
    * - ulr_rx.lef
      - abstract with the signal pins on Metal2 (south) and Metal3 (west, east), the supply pins on TopMetal1 and Metal1 to Metal5 obstructed over the whole block
    * - ulr_rx_slow.lib, ulr_rx_fast.lib, ulr_rx_typ.lib
-     - timing models in func mode, one for each corner
+     - timing models in func mode, one for each corner, read with ``read_liberty -max``
+   * - ulr_rx_slow_min.lib, ulr_rx_fast_min.lib, ulr_rx_typ_min.lib
+     - the same models with each output's earliest clock-to-output, read with ``read_liberty -min``
    * - ulr_rx.v
      - the final netlist without fill cells
    * - ulr_rx_slow.spef, ulr_rx_fast.spef, ulr_rx_typ.spef
@@ -91,3 +93,22 @@ Hand-off views
      - the block's constraints of each mode, as read by the flow
 
 Each timing model is written in a session of its own with only its corner loaded, because with several corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models leave out the SDC's driving cells, which the model writer would otherwise add to every arc. They carry no derates, so the top applies its own OCV. The written SDC refers its port delays to internal clock pins, so it serves flat timing of the chip only.
+
+The model writer gives an output one delay table, taken from its latest path, and a top that reads only that table times hold on the outputs with it. Outputs fed from several registers arrive earlier on their fastest path (up to 0.08 ns at the slow corner on scan_out and 0.03 ns at the fast corner on llr_data and reg_rdata), so the ``_min`` view moves each output table by the difference between the earliest and the latest arrival at the SDC's load. The top must read both views of a corner.
+
+Read-back
+---------
+
+``make handoff`` reads each revision's views back as the chip level will, and fails when a comparison fails. The report goes to ``build/checks/handoff/report.txt`` for revision A and ``build/checks/eco1/handoff/`` and ``build/checks/eco2/handoff/`` for B and C.
+
+- Linking. For each corner, in an OpenROAD session of its own, the kit's technology and cell LEF, ulr_rx.lef and the corner's two models are read, and a top with four ulr_rx instances (one for each carrier) is linked and placed in two rows of two on a floorplan with 100 um channels. Every instance pin must be on a net, the supply pins must join VDD and VSS, and the instances must lie on the die without overlap. The pins of the abstract and of each model must be the same.
+- Model against layout. The routed netlist is timed in sta with the corner's SPEF, and the top's first instance with the models. Both take the func SDC's clocks, case analysis, loads and the false hold paths from the resets, and neither takes its port delays, derates, uncertainty or driving cells, since the models carry none of them. Each input is timed against each clock with zero delay at the port, and each output with zero output delay. The setup and hold requirement of every input against its clock, the latest and earliest clock-to-output of every output and the capacitance of every input must agree within 2% or 10 ps (1 fF for capacitance), whichever is larger. An arc that only one side has fails.
+- Abstract against layout. Every pin rectangle of ulr_rx.lef, supply pins included, must be a pin shape of the same layer and box in the final GDS that carries a label of the same name, and the other way round. The LEF size must equal the GDS outline, and every metal layer's shapes in the GDS must lie inside the abstract's obstructions and pins of that layer.
+- Fill. The report gives each metal layer's density over the outline.
+
+``make handoff_tamper`` runs the read-back on a copy of revision A's views with the setup arc of frame_strobe taken out of the slow model and the clk pin moved by 0.48 um in the abstract, and passes only when the read-back fails on both.
+
+Metal fill
+----------
+
+The block carries no metal fill. Its metal densities are well under the kit's global minimum of 35% on Metal1 to Metal5 and 25% on TopMetal1, and TopMetal2 is empty, so the chip's fill step must fill every metal layer over the block's outline, inside the block's obstructions, to the kit's density rules. The obstructions cover the whole outline on Metal1 to Metal5, so the fill there is placed by the chip's fill step on the GDS and not by the router.

@@ -60,7 +60,59 @@ if {$corner ne ""} {
   }
 
   write_timing_model -scene $corner -library_name ${design_name}_$corner -cell_name $design_name $handoff_dir/$view
-  check_views $view
+
+  # EARLY VIEW
+  # The model writer gives each output one table, from its latest path, and the top
+  # would read that for hold too. Outputs fed from several registers, such as
+  # reg_rdata, arrive up to 0.08 ns earlier on their fastest path. A second view for
+  # read_liberty -min moves each output table by the difference between the earliest
+  # and the latest arrival at the SDC's load, timed without derates as the writer
+  # times the first. The load only acts on the output stage, which both paths share,
+  # and OpenSTA did not follow a changed load on a routed port here.
+  set min_view ${design_name}_${corner}_min.lib
+  file delete $handoff_dir/$min_view
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
+  set file [open $handoff_dir/$view]
+  set text [read $file]
+  close $file
+  set lines {}
+  set pin ""
+  set direction ""
+  foreach line [split $text \n] {
+    if {[regexp {^library \((\S+)\)} $line -> name]} {
+      set line "library (${name}_min) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set direction ""
+    } elseif {[regexp {^\s*direction : (\S+);} $line -> direction]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table] && $direction eq "output"} {
+      set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    } elseif {[regexp {^(\s*)values\("([^"]+)"\)} $line -> indent values] && [info exists transition]} {
+      set port [get_ports $pin]
+      foreach side {min max} {
+        set path_end [find_timing_paths -${transition}_to $port -path_delay $side -group_path_count 1]
+        if {[llength $path_end] != 1} {
+          stop "$pin has no $transition path"
+        }
+        set arrival($side) [$path_end data_arrival_time]
+      }
+      set shift [expr {($arrival(min) - $arrival(max)) * 1e9}]
+      set arrivals {}
+      foreach value [split $values ,] {
+        lappend arrivals [format %.5f [expr {$value + $shift}]]
+      }
+      set line [format {%svalues("%s");} $indent [join $arrivals ,]]
+      unset transition
+    }
+    lappend lines $line
+  }
+  set file [open $handoff_dir/$min_view w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  check_views [list $view $min_view]
   exit
 }
 
