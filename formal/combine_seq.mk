@@ -1,10 +1,11 @@
 # COMBINER AND SEQUENCER PROOFS
-# proofs_combine_seq passes only when every proof passes. proofs_combine_seq_checks runs
-# the variants that must fail and passes only when each finds a counterexample.
+# proofs_combine_seq passes only when every proof passes and the lane cover is reached.
+# proofs_combine_seq_checks runs the variants that must fail and passes only when each
+# finds a counterexample.
 SBY ?= sby
 COMBINE_SEQ_DIR := build/formal
 
-COMBINE_SEQ_PROOFS := combine_gate:prove seq_reset:prove seq_lane_clock:prove
+COMBINE_SEQ_PROOFS := combine_gate:prove seq_reset:prove seq_lane_clock:prove seq_lane_clock:pass_clock_cover
 COMBINE_SEQ_CHECKS := combine_gate:idle_grid_port combine_gate:sum_valid_mutant combine_gate:overrun \
                       seq_reset:window_off_in_reset seq_reset:raw_reset seq_lane_clock:scan_enable_free
 

@@ -90,4 +90,15 @@ module seq_lane_clock_check (
     if (started && g_lane[1].u_lane.pass_clk && !pass_clk_before[1]) assert (rst_n_before);
   end
 
+`ifdef PASS_CLOCK_COVER
+  // PASS CLOCK AFTER RESET
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+    cover (started && g_lane[0].u_lane.pass_clk && !pass_clk_before[0] && g_lane[0].u_lane.valid0);
+    cover (started && g_lane[1].u_lane.pass_clk && !pass_clk_before[1] && g_lane[1].u_lane.valid0);
+  end
+`endif
+
 endmodule
