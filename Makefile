@@ -354,3 +354,4 @@ ci:
 	signoff run signoff/ulr_rx.toml --early $(FLOW_DIR)/3_place.odb --out build/signoff/ci_early
 .PHONY: ci
 include eco/eco.mk
+include formal/combine_seq.mk
