@@ -29,6 +29,7 @@ Run r6 at commit 3fbc3d9: the base (A), whose stages are byte for byte those of 
 | slew, capacitance, fanout | kit and macro limits | no pin over at any corner; worst SRAM input slew 0.502 ns against 0.595 | no pin over | no pin over |
 | RTL comparison, equivalence | every register | pass, nothing unmatched | pass (patched RTL) | pass (patched RTL) |
 | symbol time, LANES = 2 | 30,000 cycles at most | 26,669 cycles (bench, workload) | 26,669 | 26,669 |
+| LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 23,926 cells after synthesis (`make synth_lanes`); not laid out | | |
 | user turnaround | 9 cycles at most | 5 cycles (targets check) | 5 | 5 |
 | one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | checked | checked |
 | cells | about 32,000 | 34,574 after synthesis (4,335 flops, 40 clock gates); 44,016 placed without fill, of which 1,390 clock, 239 hold and 529 antenna cells | 44,146 placed (4,342 flops) | 44,218 placed (4,344 flops) |
@@ -63,7 +64,10 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - The routed repair (5_3) estimates its own new nets, then reads the previous stage's SPEF, which drops the estimate of every net that the SPEF does not name. The ECO stage no longer does this. In 5_3 the resizer estimates the nets it changes itself, and the stage's extracted checks afterwards passed in runs r5 and r6, but the stage's own "new nets estimated" line reads those nets without wire.
 - The flow's extraction reads setup about 0.19 ns worse and fast-corner hold about 0.06 ns worse than sign-off, since it takes the corners' capacitance 12% above and below the nominal extraction while sign-off extracts once with nominal rules. The routed repair decides on the flow's figures, so it is conservative.
 - The router can leave a double-width net open without a violation when it rips it up as a neighbour. Stage 5_4 and the ECO stage route those nets again on their own; other nets rest on the same router and on sign-off's LVS.
-- The hand-off views were built for all three revisions of run r6; no chip-level tool has read them.
+- The hand-off read-back (`make handoff`) links the views in OpenROAD and times them in OpenSTA, the tools of this flow; no other chip-level tool has read them. Its model-against-layout comparison uses the func SDC's clocks, loads and case analysis with zero port delays and no driving cells, so it checks the models' arcs, not the chip's port budgets.
+- The early models (`ulr_rx_CORNER_min.lib`) move each output table of the writer's model by one offset, the difference between the earliest and latest arrival at the SDC's load of 0.020 pF. The output stage is shared by both paths, but the offset is measured at that load only.
+- The block carries no metal fill, and its metal densities lie under the kit's global minimum on every layer (doc/integration.rst, metal fill). The chip's fill step must cover the block.
+- flow/synth.tcl stops at LANES = 1, where u_lane1 is missing, on a log command that this Yosys lacks; `make synth_lanes` supplies the command. The flow script is left as released so that the base rebuilds unchanged.
 - Metal1 carries pin access and the rails only.
 - Surviving mutants, each argued to change nothing at the ports in any legal use and not proven: u_ingest.store stuck at 1 in the even write enable, host_op bit 0 stuck at 0 in u_track's read compare, and a clock-gate enable in u_combine (base and revisions); in revisions B and C also u_seq.pass_gated without its reset: the reset synchronizer holds the internal reset over the first clk edge after rst_n rises, and gate_shift, held at 0 by that reset, makes the flop's next state 0, so it is 0 when the reset ends (scan mode, which passes rst_n straight through, aside).
 - The sign-off bench builds only LANES = 2. LANES = 1 runs the same twelve cases in `make bench_lanes1`, with results from the model at that size, and is synthesized by `make synth_lanes` but not laid out.
@@ -79,12 +83,13 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - `constraints/`: SDC for the func and shift modes.
 - `flow/`: Yosys and OpenROAD scripts, one per stage, driven by the `Makefile`.
 - `scripts/`: the project's own checks.
+- `formal/`: equivalence proofs of surviving mutants against the original modules (`make proofs_combine_seq`, `make proofs_ingest_track`), outside CI; their assumptions are in formal/README.rst.
 - `signoff/`: sign-off configuration and the pending list.
 - `runs/`: run table and run records; `runs/signoff.csv` holds the recorded figures and is written by `signoff run --record`.
 
 ## Tools
 
-The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS counts as signed off. The flow needs yosys (with read_slang), openroad, verilator, iverilog, klayout and python3 with numpy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS counts as signed off. The flow needs yosys (with read_slang), openroad, sta, verilator, iverilog, klayout and python3 with numpy and the klayout module, and the IHP SG13G2 kit in `$PDK_ROOT`. The proofs need SymbiYosys (sby) with yices.
 
 ## Test
 
@@ -100,7 +105,7 @@ builds the base from the RTL to the GDS wherever a stage's inputs changed, start
 
 The flow's stages after detailed routing are the routed repair (5_3, extracted electrical and timing repair, SRAM clock edits and an incremental route), the trunk reroute (5_4, every net with a non-default rule routed again on its own) and the last SRAM clock stage (5_5), then fill and the GDS.
 
-`make handoff` writes, for each revision, the LEF, the Liberty models of each corner, the netlist, the SPEF of each corner and the SDC of each mode (doc/integration.rst).
+`make handoff` writes, for each revision, the LEF, the Liberty models of each corner with an early model for hold beside each, the netlist, the SPEF of each corner and the SDC of each mode, and then reads each revision's views back as the chip level will (doc/integration.rst, read-back): four instances linked and placed on a floorplan at each corner, the models timed against the routed netlist with its SPEF, the abstract's pins and obstructions against the GDS, and the metal density. A failed comparison fails the target; `make handoff_tamper` shows it failing on a tampered copy of the views.
 
 ## Releases
 
