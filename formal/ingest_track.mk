@@ -1,0 +1,40 @@
+# INGEST AND TRACK MUTANT PROOFS
+# proofs_ingest_track runs the proofs and fails when one does not pass.
+# proofs_ingest_track_negative runs each proof where it must fail, and fails when it
+# does not: sby's expect fail turns the expected failure into a pass.
+SBY ?= sby
+INGEST_TRACK_BUILD := build/formal
+
+.PHONY: proofs_ingest_track proofs_ingest_track_negative
+
+# MUTANT COPIES
+$(INGEST_TRACK_BUILD)/track_mutants/host_ack/ulr_track_mutant.sv: rtl/ulr_track.sv formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 231 \
+	  --old "(host_op == OpRead)" --new "({host_op[1], 1'b0} == OpRead)"
+
+$(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv: rtl/ulr_track.sv formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 231 \
+	  --old "(host_op == OpRead)" --new "({1'b0, host_op[0]} == OpRead)"
+
+# TRACK HOST_ACK
+TRACK_HOST_ACK_SOURCES := formal/track_host_ack.sby formal/track_host_ack.sv formal/ingest_track_cells.sv \
+  rtl/ulr_regs.sv rtl/ulr_track.sv rtl/ulr_cordic.sv rtl/ulr_clock_gate.sv \
+  $(INGEST_TRACK_BUILD)/track_mutants/host_ack/ulr_track_mutant.sv
+
+# A proof leaves a stamp beside its sby folder only when sby returns 0. The miter takes
+# the point task's result as proven, so it runs only after it.
+define track_host_ack_task
+$$(INGEST_TRACK_BUILD)/track_host_ack_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES) $(2)
+	$$(SBY) -f formal/track_host_ack.sby $(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_$(1)
+	touch $$@
+endef
+
+$(eval $(call track_host_ack_task,point,))
+$(eval $(call track_host_ack_task,miter,$(INGEST_TRACK_BUILD)/track_host_ack_point.stamp))
+$(eval $(call track_host_ack_task,point_without_protocol,))
+$(eval $(call track_host_ack_task,miter_host_op_high,$(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv))
+
+proofs_ingest_track: $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_TRACK_BUILD)/track_host_ack_miter.stamp
+
+proofs_ingest_track_negative: $(INGEST_TRACK_BUILD)/track_host_ack_point_without_protocol.stamp \
+  $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp
