@@ -93,6 +93,20 @@ module ingest_fill_en;
   logic        sym_buffer;
   logic [9:0]  sample;
   logic        complete;
+  logic [2:0]  seq_state;
+  logic        seq_busy;
+  logic        pass_buffer;
+  logic        pass_start;
+  logic        start_due;
+  logic        first_due;
+  logic        lane_reading;
+  logic        lane_buffer;
+  logic        lane_speculative;
+  logic [4:0]  lane_valid;       // valid1 to valid5
+  logic [4:0]  lane_last;        // last1 to last5
+  logic        lane_corr_valid;
+  logic        lane_anticipate;
+  logic        sum_valid;
 
   // SHADOW WORD
   // One even-bank word, of either buffer, chosen freely and held for the whole run.
@@ -149,6 +163,13 @@ module ingest_fill_en;
   logic words_clean;
   logic reads_handed;
   logic read_clean;
+`ifdef READS
+  logic lane_tail;
+  logic lane_busy;
+
+  assign lane_tail = |lane_last || lane_corr_valid;
+  assign lane_busy = |lane_valid || lane_tail || lane_anticipate;
+`endif
 
   assign words_clean  = !(handed && (shadow_buffer == sym_buffer) && (dirty || extra_write));
   assign reads_handed = !(bank_a_en[0] && !(handed && !sym_buffer)) && !(bank_a_en[2] && !(handed && sym_buffer));
@@ -166,6 +187,29 @@ module ingest_fill_en;
       assert (!handed || (fill_buffer != sym_buffer));
 `elsif READS
       assert (reads_handed);
+
+      // sequencer against the handed buffer
+      assert (seq_busy == (seq_state >= 3'd2 && seq_state <= 3'd5));
+      assert (!seq_busy || (handed && (pass_buffer == sym_buffer)));
+      assert (!handed || (fill_buffer != sym_buffer));
+      assert (!(pass_start || start_due || first_due) || (seq_state == 3'd4));
+      assert (!(lane_busy || sum_valid) || (seq_state == 3'd4));
+      assert (!lane_reading || seq_state == 3'd4 || seq_state == 3'd5);
+      assert (!(lane_reading || lane_busy) || (lane_buffer == pass_buffer));
+
+      // one pass at a time in lane 0
+      assert (!(lane_reading && !lane_speculative) || !(lane_tail || lane_anticipate || sum_valid));
+      assert (!(lane_reading && lane_speculative) || !(|lane_valid || lane_tail || lane_anticipate || sum_valid));
+      assert (!lane_anticipate || !(lane_reading || |lane_valid || lane_tail));
+      assert (!lane_corr_valid || !(lane_reading || |lane_valid || |lane_last || pass_start));
+      assert (!lane_last[4] || !(lane_reading || |lane_valid[3:0] || |lane_last[3:0]));
+      assert (!lane_last[3] || !(lane_reading || |lane_valid[2:0] || |lane_last[2:0]));
+      assert (!lane_last[2] || !(lane_reading || |lane_valid[1:0] || |lane_last[1:0]));
+      assert (!lane_last[1] || !(lane_reading || lane_valid[0] || lane_last[0]));
+      assert (!lane_last[0] || !lane_reading);
+      assert (!(pass_start || start_due) || !((lane_reading && !lane_speculative) || |lane_valid || lane_tail));
+      assert (!start_due || !sum_valid);
+      assert (!first_due || !(lane_reading || lane_busy || sum_valid));
 `else
       assume (words_clean);
       assume (reads_handed);

@@ -34,7 +34,25 @@ $(eval $(call track_host_ack_task,miter,$(INGEST_TRACK_BUILD)/track_host_ack_poi
 $(eval $(call track_host_ack_task,point_without_protocol,))
 $(eval $(call track_host_ack_task,miter_host_op_high,$(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv))
 
-proofs_ingest_track: $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_TRACK_BUILD)/track_host_ack_miter.stamp
+# INGEST FILL_EN
+INGEST_FILL_EN_SOURCES := formal/ingest_fill_en.sby formal/ingest_fill_en.sv formal/ingest_track_cells.sv \
+  $(sort $(wildcard rtl/*.sv))
+
+# The point task takes the words and reads tasks' results as proven.
+define ingest_fill_en_task
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_$(1).stamp: $$(INGEST_FILL_EN_SOURCES) $(2)
+	$$(SBY) -f formal/ingest_fill_en.sby $(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_$(1)
+	touch $$@
+endef
+
+$(eval $(call ingest_fill_en_task,words,))
+$(eval $(call ingest_fill_en_task,reads,))
+$(eval $(call ingest_fill_en_task,point,$(INGEST_TRACK_BUILD)/ingest_fill_en_words.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_reads.stamp))
+$(eval $(call ingest_fill_en_task,words_other_buffer,))
+
+proofs_ingest_track: $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_TRACK_BUILD)/track_host_ack_miter.stamp \
+  $(INGEST_TRACK_BUILD)/ingest_fill_en_words.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_reads.stamp \
+  $(INGEST_TRACK_BUILD)/ingest_fill_en_point.stamp
 
 proofs_ingest_track_negative: $(INGEST_TRACK_BUILD)/track_host_ack_point_without_protocol.stamp \
-  $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp
+  $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_words_other_buffer.stamp
