@@ -117,23 +117,26 @@ module ingest_fill_en;
   (* anyconst *) logic [8:0] shadow_word;
 
   logic mutant_even;
+  logic mutant_only;
   logic extra_write;
   logic common_write;
   logic shadow_read;
   logic dirty = 1'b0;
 
-  always @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      mutant_even <= 1'b0;
-    end else begin
-      mutant_even <= ~sample_now[0];
-    end
-  end
+  // The tie task proves mutant_only equal to the real mutant's fill_en[0] less the original's
+  ingest_fill_en_shadow u_shadow (
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .sample_now  (sample_now),
+    .fill_en     (fill_en),
+    .mutant_even (mutant_even),
+    .mutant_only (mutant_only)
+  );
 
 `ifdef OTHER_BUFFER
-  assign extra_write  = mutant_even && !fill_en[0] && (fill_buffer != shadow_buffer) && (fill_addr == shadow_word);
+  assign extra_write  = mutant_only && (fill_buffer != shadow_buffer) && (fill_addr == shadow_word);
 `else
-  assign extra_write  = mutant_even && !fill_en[0] && (fill_buffer == shadow_buffer) && (fill_addr == shadow_word);
+  assign extra_write  = mutant_only && (fill_buffer == shadow_buffer) && (fill_addr == shadow_word);
 `endif
   assign common_write = bank_b_en[2 * shadow_buffer] && (bank_b_addr[18 * shadow_buffer +: 9] == shadow_word);
   assign shadow_read  = bank_a_en[2 * shadow_buffer] && (bank_a_addr[18 * shadow_buffer +: 9] == shadow_word);

@@ -16,6 +16,14 @@ $(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv: rtl/ulr_tr
 	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 231 \
 	  --old "(host_op == OpRead)" --new "({1'b0, host_op[0]} == OpRead)"
 
+$(INGEST_TRACK_BUILD)/ingest_mutants/fill_en/ulr_ingest_mutant.sv: rtl/ulr_ingest.sv formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_ingest_mutant --line 125 \
+	  --old "store & ~sample_now[0]" --new "1'b1 & ~sample_now[0]"
+
+$(INGEST_TRACK_BUILD)/ingest_mutants/fill_odd/ulr_ingest_mutant.sv: rtl/ulr_ingest.sv formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_ingest_mutant --line 125 \
+	  --old "store & sample_now[0]" --new "1'b1 & sample_now[0]"
+
 # TRACK HOST_ACK
 TRACK_HOST_ACK_SOURCES := formal/track_host_ack.sby formal/track_host_ack.sv formal/ingest_track_cells.sv \
   rtl/ulr_regs.sv rtl/ulr_track.sv rtl/ulr_cordic.sv rtl/ulr_clock_gate.sv \
@@ -35,7 +43,7 @@ $(eval $(call track_host_ack_task,point_without_protocol,))
 $(eval $(call track_host_ack_task,miter_host_op_high,$(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv))
 
 # INGEST FILL_EN
-INGEST_FILL_EN_SOURCES := formal/ingest_fill_en.sby formal/ingest_fill_en.sv formal/ingest_track_cells.sv \
+INGEST_FILL_EN_SOURCES := formal/ingest_fill_en.sby formal/ingest_fill_en.sv formal/ingest_fill_en_shadow.sv formal/ingest_track_cells.sv \
   $(sort $(wildcard rtl/*.sv))
 
 # The point task takes the words and reads tasks' results as proven.
@@ -50,9 +58,25 @@ $(eval $(call ingest_fill_en_task,reads,))
 $(eval $(call ingest_fill_en_task,point,$(INGEST_TRACK_BUILD)/ingest_fill_en_words.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_reads.stamp))
 $(eval $(call ingest_fill_en_task,words_other_buffer,))
 
+# INGEST FILL_EN TIE
+INGEST_FILL_EN_TIE_SOURCES := formal/ingest_fill_en_tie.sby formal/ingest_fill_en_tie.sv formal/ingest_fill_en_routing.sv \
+  formal/ingest_fill_en_shadow.sv formal/ingest_track_cells.sv $(sort $(wildcard rtl/*.sv))
+
+define ingest_fill_en_tie_task
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_$(1).stamp: $$(INGEST_FILL_EN_TIE_SOURCES) $(2)
+	$$(SBY) -f formal/ingest_fill_en_tie.sby $(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_$(1)
+	touch $$@
+endef
+
+$(eval $(call ingest_fill_en_tie_task,mutant,$(INGEST_TRACK_BUILD)/ingest_mutants/fill_en/ulr_ingest_mutant.sv))
+$(eval $(call ingest_fill_en_tie_task,routing,))
+$(eval $(call ingest_fill_en_tie_task,odd_enable,$(INGEST_TRACK_BUILD)/ingest_mutants/fill_odd/ulr_ingest_mutant.sv))
+
 proofs_ingest_track: $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_TRACK_BUILD)/track_host_ack_miter.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_words.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_reads.stamp \
-  $(INGEST_TRACK_BUILD)/ingest_fill_en_point.stamp
+  $(INGEST_TRACK_BUILD)/ingest_fill_en_point.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant.stamp \
+  $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_routing.stamp
 
 proofs_ingest_track_negative: $(INGEST_TRACK_BUILD)/track_host_ack_point_without_protocol.stamp \
-  $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_words_other_buffer.stamp
+  $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_words_other_buffer.stamp \
+  $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_odd_enable.stamp
