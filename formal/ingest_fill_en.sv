@@ -163,6 +163,7 @@ module ingest_fill_en;
   // has written alone. The reads task proves that lane 0 reads only the handed buffer.
   // The point task takes both as proven and asserts that no read meets such a word,
   // counting a read in the cycle of the extra write too, whatever the macro returns then.
+  // READS_FREE cuts the sequencer and the lanes and drops the reads task's result.
   logic words_clean;
   logic reads_handed;
   logic read_clean;
@@ -215,7 +216,9 @@ module ingest_fill_en;
       assert (!first_due || !(lane_reading || lane_busy || sum_valid));
 `else
       assume (words_clean);
+`ifndef READS_FREE
       assume (reads_handed);
+`endif
       assert (read_clean);
 `endif
     end

@@ -57,6 +57,7 @@ $(eval $(call ingest_fill_en_task,words,))
 $(eval $(call ingest_fill_en_task,reads,))
 $(eval $(call ingest_fill_en_task,point,$(INGEST_TRACK_BUILD)/ingest_fill_en_words.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_reads.stamp))
 $(eval $(call ingest_fill_en_task,words_other_buffer,))
+$(eval $(call ingest_fill_en_task,point_reads_free,))
 
 # INGEST FILL_EN TIE
 INGEST_FILL_EN_TIE_SOURCES := formal/ingest_fill_en_tie.sby formal/ingest_fill_en_tie.sv formal/ingest_fill_en_routing.sv \
@@ -79,4 +80,4 @@ proofs_ingest_track: $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_T
 
 proofs_ingest_track_negative: $(INGEST_TRACK_BUILD)/track_host_ack_point_without_protocol.stamp \
   $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_words_other_buffer.stamp \
-  $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_odd_enable.stamp
+  $(INGEST_TRACK_BUILD)/ingest_fill_en_point_reads_free.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_odd_enable.stamp
