@@ -30,8 +30,8 @@ module ingest_fill_en_tie;
   // fill_addr, fill_data, overrun, smp_ready
   logic [1:0]  original_fill_en;
   logic [1:0]  mutant_fill_en;
-  logic [53:0] original_outputs;
-  logic [53:0] mutant_outputs;
+  logic [52:0] original_outputs;
+  logic [52:0] mutant_outputs;
 
   ulr_ingest u_original (
     .clk          (clk),
@@ -47,15 +47,15 @@ module ingest_fill_en_tie;
     .enable       (enable),
     .init_done    (init_done),
     .seq_busy     (seq_busy),
-    .sym_valid    (original_outputs[53]),
-    .sym_buffer   (original_outputs[52]),
-    .sym_slot     (original_outputs[51:48]),
-    .sym_index    (original_outputs[47:45]),
-    .fill_buffer  (original_outputs[44]),
+    .sym_valid    (original_outputs[52]),
+    .sym_buffer   (original_outputs[51]),
+    .sym_slot     (original_outputs[50:47]),
+    .sym_index    (original_outputs[46:44]),
+    .fill_buffer  (original_outputs[43]),
     .fill_en      (original_fill_en),
-    .fill_addr    (original_outputs[43:35]),
-    .fill_data    (original_outputs[34:3]),
-    .overrun      (original_outputs[2])
+    .fill_addr    (original_outputs[42:34]),
+    .fill_data    (original_outputs[33:2]),
+    .overrun      (original_outputs[1])
   );
 
   ulr_ingest_mutant u_mutant (
@@ -72,19 +72,16 @@ module ingest_fill_en_tie;
     .enable       (enable),
     .init_done    (init_done),
     .seq_busy     (seq_busy),
-    .sym_valid    (mutant_outputs[53]),
-    .sym_buffer   (mutant_outputs[52]),
-    .sym_slot     (mutant_outputs[51:48]),
-    .sym_index    (mutant_outputs[47:45]),
-    .fill_buffer  (mutant_outputs[44]),
+    .sym_valid    (mutant_outputs[52]),
+    .sym_buffer   (mutant_outputs[51]),
+    .sym_slot     (mutant_outputs[50:47]),
+    .sym_index    (mutant_outputs[46:44]),
+    .fill_buffer  (mutant_outputs[43]),
     .fill_en      (mutant_fill_en),
-    .fill_addr    (mutant_outputs[43:35]),
-    .fill_data    (mutant_outputs[34:3]),
-    .overrun      (mutant_outputs[2])
+    .fill_addr    (mutant_outputs[42:34]),
+    .fill_data    (mutant_outputs[33:2]),
+    .overrun      (mutant_outputs[1])
   );
-
-  assign original_outputs[1] = 1'b0;
-  assign mutant_outputs[1]   = 1'b0;
 
   // PROBES
   // The proof script ties these to the two copies' signals. The state is strobe, slot_on,
