@@ -355,3 +355,4 @@ ci:
 .PHONY: ci
 include eco/eco.mk
 include formal/combine_seq.mk
+include formal/ingest_track.mk
