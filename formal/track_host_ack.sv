@@ -36,6 +36,9 @@ module track_host_ack;
   (* anyseq *) logic [29:0] est_re;
   (* anyseq *) logic [29:0] est_im;
   (* anyseq *) logic [63:0] ram_rdata;
+`ifdef REGS_SATURATED
+  (* anyseq *) logic        saturated;
+`endif
 
   // REGISTER PORT
   logic        reg_ack;
@@ -72,6 +75,9 @@ module track_host_ack;
     .demap_start     (demap_start),
     .demap_user      (demap_user),
     .demap_busy      (demap_busy),
+`ifdef REGS_SATURATED
+    .saturated       (saturated),
+`endif
     .host_req        (host_req),
     .host_op         (host_op),
     .host_user       (host_user),
@@ -208,6 +214,22 @@ module track_host_ack;
       assume (other_now == other_last);
     end
   end
+
+`ifdef REGS_SATURATED
+  // Revision C's register block takes the ingest's full-scale flag, which changes
+  // only where clk falls like the other inputs.
+  logic saturated_last;
+
+  always @($global_clock) begin
+    saturated_last <= saturated;
+  end
+
+  always @(*) begin
+    if (step_seen && clk) begin
+      assume (saturated == saturated_last);
+    end
+  end
+`endif
 
   // HOST PROTOCOL
   // The host holds its request until reg_ack and drops reg_req in the cycle after
