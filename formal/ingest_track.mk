@@ -1,11 +1,12 @@
 # INGEST AND TRACK MUTANT PROOFS
-# proofs_ingest_track runs the proofs and fails when one does not pass.
+# proofs_ingest_track runs the proofs on the base and on the ECO revisions, and fails
+# when one does not pass. proofs_ingest_track_revisions runs the revisions' alone.
 # proofs_ingest_track_negative runs each proof where it must fail, and fails when it
 # does not: sby's expect fail turns the expected failure into a pass.
 SBY ?= sby
 INGEST_TRACK_BUILD := build/formal
 
-.PHONY: proofs_ingest_track proofs_ingest_track_negative
+.PHONY: proofs_ingest_track proofs_ingest_track_revisions proofs_ingest_track_negative
 
 # MUTANT COPIES
 $(INGEST_TRACK_BUILD)/track_mutants/host_ack/ulr_track_mutant.sv: rtl/ulr_track.sv formal/ingest_track_mutate.py
@@ -73,7 +74,78 @@ $(eval $(call ingest_fill_en_tie_task,mutant,$(INGEST_TRACK_BUILD)/ingest_mutant
 $(eval $(call ingest_fill_en_tie_task,routing,))
 $(eval $(call ingest_fill_en_tie_task,odd_enable,$(INGEST_TRACK_BUILD)/ingest_mutants/fill_odd/ulr_ingest_mutant.sv))
 
-proofs_ingest_track: $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_TRACK_BUILD)/track_host_ack_miter.stamp \
+# REVISIONS
+# The same proofs on the ECO revisions' source copies: mutant A (fill_en) on revision B
+# (eco1), mutant B (host_ack) on revisions B and C (eco2). Each revision's mutant copy
+# is written from that revision's file, and each task reads every other module from the
+# same copy. A revision task is the base task's name with _REV, and its run folder and
+# stamp take the same suffix.
+INGEST_TRACK_HOST_ACK_REVISIONS := eco1 eco2
+INGEST_TRACK_FILL_EN_REVISIONS := eco1
+
+# $(call ingest_track_host_ack_revision,REV)
+define ingest_track_host_ack_revision
+$$(INGEST_TRACK_BUILD)/$(1)/track_mutants/host_ack/ulr_track_mutant.sv: build/$(1)/src/design.json formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py build/$(1)/src/rtl/ulr_track.sv $$@ --module ulr_track_mutant --line 231 \
+	  --old "(host_op == OpRead)" --new "({host_op[1], 1'b0} == OpRead)"
+
+TRACK_HOST_ACK_SOURCES_$(1) := formal/track_host_ack.sby formal/track_host_ack.sv formal/ingest_track_cells.sv \
+  build/$(1)/src/design.json $$(INGEST_TRACK_BUILD)/$(1)/track_mutants/host_ack/ulr_track_mutant.sv
+
+$$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES_$(1))
+	$$(SBY) -f formal/track_host_ack.sby point_$(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1)
+	touch $$@
+
+$$(INGEST_TRACK_BUILD)/track_host_ack_miter_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES_$(1)) $$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1).stamp
+	$$(SBY) -f formal/track_host_ack.sby miter_$(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_miter_$(1)
+	touch $$@
+endef
+
+# $(call ingest_track_fill_en_revision,REV)
+define ingest_track_fill_en_revision
+$$(INGEST_TRACK_BUILD)/$(1)/ingest_mutants/fill_en/ulr_ingest_mutant.sv: build/$(1)/src/design.json formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py build/$(1)/src/rtl/ulr_ingest.sv $$@ --module ulr_ingest_mutant --line 125 \
+	  --old "store & ~sample_now[0]" --new "1'b1 & ~sample_now[0]"
+
+INGEST_FILL_EN_SOURCES_$(1) := formal/ingest_fill_en.sby formal/ingest_fill_en.sv formal/ingest_fill_en_shadow.sv \
+  formal/ingest_track_cells.sv build/$(1)/src/design.json
+INGEST_FILL_EN_TIE_SOURCES_$(1) := formal/ingest_fill_en_tie.sby formal/ingest_fill_en_tie.sv formal/ingest_fill_en_routing.sv \
+  formal/ingest_fill_en_shadow.sv formal/ingest_track_cells.sv build/$(1)/src/design.json
+
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_words_$(1).stamp: $$(INGEST_FILL_EN_SOURCES_$(1))
+	$$(SBY) -f formal/ingest_fill_en.sby words_$(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_words_$(1)
+	touch $$@
+
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_reads_$(1).stamp: $$(INGEST_FILL_EN_SOURCES_$(1))
+	$$(SBY) -f formal/ingest_fill_en.sby reads_$(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_reads_$(1)
+	touch $$@
+
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_point_$(1).stamp: $$(INGEST_FILL_EN_SOURCES_$(1)) \
+  $$(INGEST_TRACK_BUILD)/ingest_fill_en_words_$(1).stamp $$(INGEST_TRACK_BUILD)/ingest_fill_en_reads_$(1).stamp
+	$$(SBY) -f formal/ingest_fill_en.sby point_$(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_point_$(1)
+	touch $$@
+
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant_$(1).stamp: $$(INGEST_FILL_EN_TIE_SOURCES_$(1)) \
+  $$(INGEST_TRACK_BUILD)/$(1)/ingest_mutants/fill_en/ulr_ingest_mutant.sv
+	$$(SBY) -f formal/ingest_fill_en_tie.sby mutant_$(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant_$(1)
+	touch $$@
+
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_routing_$(1).stamp: $$(INGEST_FILL_EN_TIE_SOURCES_$(1))
+	$$(SBY) -f formal/ingest_fill_en_tie.sby routing_$(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_routing_$(1)
+	touch $$@
+endef
+
+$(foreach rev,$(INGEST_TRACK_HOST_ACK_REVISIONS),$(eval $(call ingest_track_host_ack_revision,$(rev))))
+$(foreach rev,$(INGEST_TRACK_FILL_EN_REVISIONS),$(eval $(call ingest_track_fill_en_revision,$(rev))))
+
+proofs_ingest_track_revisions: \
+  $(foreach rev,$(INGEST_TRACK_HOST_ACK_REVISIONS),$(foreach task,point miter,$(INGEST_TRACK_BUILD)/track_host_ack_$(task)_$(rev).stamp)) \
+  $(foreach rev,$(INGEST_TRACK_FILL_EN_REVISIONS),$(foreach task,words reads point,$(INGEST_TRACK_BUILD)/ingest_fill_en_$(task)_$(rev).stamp) \
+    $(foreach task,mutant routing,$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_$(task)_$(rev).stamp))
+
+# ALL PROOFS
+# The base and every revision.
+proofs_ingest_track: proofs_ingest_track_revisions $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_TRACK_BUILD)/track_host_ack_miter.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_words.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_reads.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_point.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_routing.stamp
