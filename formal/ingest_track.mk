@@ -1,6 +1,6 @@
 # INGEST AND TRACK MUTANT PROOFS
 # proofs_ingest_track runs the proofs on the base and on the ECO revisions, and fails
-# when one does not pass. proofs_ingest_track_revisions runs the revisions' alone.
+# when one does not pass. proofs_ingest_track_revisions runs the revisions' proofs alone.
 # proofs_ingest_track_negative runs each proof where it must fail, and fails when it
 # does not: sby's expect fail turns the expected failure into a pass.
 SBY ?= sby
