@@ -30,3 +30,6 @@ r6a-eco2,f3400b8,signoff,0.121,0.000,0.040,0,0,712459,revision C on r6a's revisi
 r6,3fbc3d9,signoff,0.122,0.000,0.040,0,0,709770,empty checkout: make final at 802d782 rebuilt r5's base byte for byte; make signoff after a pull to 3fbc3d9 (ECO stage and documents only): SIGNOFF PASS for the base
 r6-eco1,3fbc3d9,signoff,0.122,0.000,0.040,0,0,711675,revision B in run r6: SIGNOFF PASS; byte for byte r6a's layout; 124 added 0 moved 17 removed; all own checks pass
 r6-eco2,3fbc3d9,signoff,0.121,0.000,0.040,0,0,712459,revision C in run r6: SIGNOFF PASS; byte for byte r6a's layout; 52 added 0 moved 5 removed; all own checks pass
+r7,c51bf52,signoff,0.122,0.000,0.040,0,0,709770,release 1.2: one make signoff in an empty checkout of c51bf52 beside the locked files and without --record: SIGNOFF PASS for the base (30 checks; lock and record compared and passed); final DEF and netlist byte for byte r6's; all own checks pass; make handoff read-back passes; runs/signoff-r7.rst
+r7-eco1,c51bf52,signoff,0.122,0.000,0.040,0,0,711675,revision B in run r7: SIGNOFF PASS (31 checks); byte for byte r6's layout; 124 added 0 moved 17 removed; all own checks pass; read-back passes
+r7-eco2,c51bf52,signoff,0.121,0.000,0.040,0,0,712459,revision C in run r7: SIGNOFF PASS (31 checks); byte for byte r6's layout; 52 added 0 moved 5 removed; all own checks pass; read-back passes

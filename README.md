@@ -4,13 +4,13 @@ ulr_rx is one carrier of an NB-IoT multi-user uplink receiver for a regenerative
 
 ![layout](doc/layout.png)
 
-The picture is the routed GDS of run r5 (flow of commit 49a66fd; run r6 rebuilt the same layout), drawn by flow/layout_picture.py: sample banks in the south and north rows, grid and tracking memories in the east column, the lanes and the rest of the logic in the band between them.
+The picture is the routed GDS of run r5 (flow of commit 49a66fd; runs r6 and r7 rebuilt the same layout byte for byte), drawn by flow/layout_picture.py: sample banks in the south and north rows, grid and tracking memories in the east column, the lanes and the rest of the logic in the band between them.
 
 ## Status
 
-All three revisions are signed off. Run r6 gave SIGNOFF PASS for the base (revision A, ulr_rx), revision B (ECO 1, ulr_rx-eco1) and revision C (ECO 2, ulr_rx-eco2) in one `make signoff`, and every own check passed on each final database (runs/signoff-r6.rst). Release 1.1 is commit 605b84a, which adds run r6's records; release 1.0 (commit 114421d) was the base alone.
+All three revisions are signed off. Run r7, one `make THREADS=8 signoff` in an empty checkout of commit c51bf52 with nothing built or pulled before it, gave SIGNOFF PASS for the base (revision A, ulr_rx, 30 checks), revision B (ECO 1, ulr_rx-eco1, 31 checks) and revision C (ECO 2, ulr_rx-eco2, 31 checks), with the lock check comparing the locked files and the record check comparing every recorded figure, and every own check passed on each final database (runs/signoff-r7.rst). `make handoff` in the same checkout then wrote the views of all three and read them back without a failure. All three final databases are byte for byte those of run r6. Release 1.2 is commit c51bf52; releases 1.1 (605b84a) and 1.0 (114421d) stand as recorded below.
 
-Run r6 began in an empty checkout of commit 802d782 with `make final`, which rebuilt the base byte for byte as run r5 had built it (same final DEF and netlist). The checkout was then pulled to commit 3fbc3d9, which changed only the ECO stage and documents, and `make signoff SIGNOFF_FLAGS=--record` found every base stage current, signed off the base, built and signed off both revisions, and ran the own checks. The figures in this README come from run r6 at commit 3fbc3d9 unless a row names another run.
+The figures in this README come from run r7 at commit c51bf52 unless a row names another run.
 
 RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Two changes after freeze, both in commit 97b21cb, each with its reason:
 
@@ -19,7 +19,7 @@ RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1
 
 ## Targets
 
-Run r6 at commit 3fbc3d9: the base (A), whose stages are byte for byte those of run r5 (flow of commit 49a66fd on the RTL of 97b21cb), revision B (ECO 1 on A) and revision C (ECO 2 on B). Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
+Run r7 at commit c51bf52: the base (A), whose final database is byte for byte that of runs r5 and r6 (flow of commit 49a66fd on the RTL of 97b21cb), revision B (ECO 1 on A) and revision C (ECO 2 on B), both byte for byte as in run r6. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
 
 | target | specification | A (base) | B (ECO 1) | C (ECO 2) |
 |---|---|---|---|---|
@@ -48,7 +48,7 @@ Run r6 at commit 3fbc3d9: the base (A), whose stages are byte for byte those of 
 
 ## ECO revisions
 
-Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C is revision B with ECO 2 (saturation flag, STATUS [3]). Each is a scripted stage on its start's routed database (flow/eco.tcl and flow/eco_route.tcl, eco/README.rst): the changed cones from a synthesis of the patched copy, cut back to existing nets and mapped again for fewer cells, placement of the new cells with the rest locked, electrical repair of the touched nets, hold cells, incremental global and detailed routing, antenna repair, fill and GDS. Both are signed off in run r6.
+Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C is revision B with ECO 2 (saturation flag, STATUS [3]). Each is a scripted stage on its start's routed database (flow/eco.tcl and flow/eco_route.tcl, eco/README.rst): the changed cones from a synthesis of the patched copy, cut back to existing nets and mapped again for fewer cells, placement of the new cells with the rest locked, electrical repair of the touched nets, hold cells, incremental global and detailed routing, antenna repair, fill and GDS. Both are signed off in runs r6 and r7.
 
 | | revision B (ECO 1) on A | revision C (ECO 2) on B |
 |---|---|---|
@@ -56,7 +56,7 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 | antenna diodes, not counted by sign-off | 23 | 25 |
 | cells moved (limit 200), removed | 0, 17 | 0, 5 |
 | new flops, where | 7, on existing clock leaves and in the scan chains (listed under frozen except) | 2, likewise |
-| sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| sign-off (run r7) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
 
 ## Open items and known weaknesses
 
@@ -100,19 +100,21 @@ The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make ci
 
-runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check. `.ci/run` installs what is missing and calls it. A fresh clone of commit 3fbc3d9 passed it with an empty HOME on 4 threads in 552 s.
+runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check. `.ci/run` installs what is missing and calls it. A fresh clone of commit c51bf52 passed it with an empty HOME on 4 threads in 518 s, beside the release run.
 
 ## Sign-off and hand-off
 
     make signoff SIGNOFF_FLAGS=--record
 
-builds the base from the RTL to the GDS wherever a stage's inputs changed, starts `signoff run signoff/ulr_rx.toml` into `build/signoff/full` (log in `build/signoff/full.log`), builds revision B and then revision C and starts each one's sign-off run as soon as its layout is there, and then runs the project's own checks on all three: the four-state simulation (xprop), the scan shift simulation through every chain, the clock-tree check (insertion, skew and SRAM clock offset), the targets check (outline, utilization, pins, macros, routing layers, turnaround, symbol time, one-cycle accumulators) and the scan-chain check. A revision's checks write to `build/checks/eco1` or `build/checks/eco2`. `THREADS` (8) sets the flow's threads and `SIGNOFF_CORES` (5) each sign-off run's cores. On this machine the base takes about 2 h 40 min to its final database, an ECO stage 15 to 20 minutes in two sessions (flow/eco.tcl, then flow/eco_route.tcl), and a sign-off run 40 to 50 minutes.
+builds the base from the RTL to the GDS wherever a stage's inputs changed, starts `signoff run signoff/ulr_rx.toml` into `build/signoff/full` (log in `build/signoff/full.log`), builds revision B and then revision C and starts each one's sign-off run as soon as its layout is there, and then runs the project's own checks on all three: the four-state simulation (xprop), the scan shift simulation through every chain, the clock-tree check (insertion, skew and SRAM clock offset), the targets check (outline, utilization, pins, macros, routing layers, turnaround, symbol time, one-cycle accumulators) and the scan-chain check. A revision's checks write to `build/checks/eco1` or `build/checks/eco2`. `THREADS` (8) sets the flow's threads and `SIGNOFF_CORES` (5) each sign-off run's cores. In run r7 on this machine (15 cores, partly shared with other runs) the base took 1 h 47 min to its final database (detailed routing 50 minutes, the routed repair 21), an ECO stage 12 to 14 minutes in two sessions (flow/eco.tcl, then flow/eco_route.tcl) and a sign-off run about 30 minutes, and the whole `make signoff` from an empty checkout 2 h 51 min. Run r6's `make final` took 2 h 13 min beside other runs, with detailed routing at 57 minutes. A loaded or slower machine takes much longer, so start a release run at the start of a session.
 
 The flow's stages after detailed routing are the routed repair (5_3, extracted electrical and timing repair, SRAM clock edits and an incremental route), the trunk reroute (5_4, every net with a non-default rule routed again on its own) and the last SRAM clock stage (5_5), then fill and the GDS.
 
 `make handoff` writes, for each revision, the LEF, the Liberty models of each corner with an early model for hold beside each, the netlist, the SPEF of each corner and the SDC of each mode, and then reads each revision's views back as the chip level will (doc/integration.rst, read-back): four instances linked and placed on a floorplan at each corner, the models timed against the routed netlist with its SPEF, the abstract's pins and obstructions against the GDS, and the metal density. A failed comparison fails the target; `make handoff_tamper` shows it failing on a tampered copy of the views.
 
 ## Releases
+
+Release 1.2 is commit c51bf52, signed off by run r7 (runs/signoff-r7.rst): one `make THREADS=8 signoff` in an empty checkout of that commit, then `make handoff` in the same checkout. It holds the layouts of release 1.1 byte for byte, with the LANES = 1 bench, the hand-off read-back and the early models, and the proofs of the combiner and sequencer mutants. The proofs of the ingest and tracking-unit mutants, on the base and on the revisions, landed after it (commits 3ece25c to 415d4a1). The commits after c51bf52 hold proofs with the Makefile's include of their fragment, records and documents only; none changes what `make signoff` or `make handoff` runs.
 
 Release 1.1 is commit 605b84a, which adds run r6's records (runs/signoff-r6.rst): the base and revisions B and C of run r6, each signed off, with their GDS, and with the LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode of all three built by `make handoff` (doc/integration.rst). Run r6 ran at commit 3fbc3d9; the commits after it hold only its records and documents. Its figures are the tables above.
 
