@@ -104,13 +104,13 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks, the
 
 ## Sign-off and hand-off
 
-    make signoff SIGNOFF_FLAGS=--record
+    make THREADS=8 signoff
 
-builds the base from the RTL to the GDS wherever a stage's inputs changed, starts `signoff run signoff/ulr_rx.toml` into `build/signoff/full` (log in `build/signoff/full.log`), builds revision B and then revision C and starts each one's sign-off run as soon as its layout is there, and then runs the project's own checks on all three: the four-state simulation (xprop), the scan shift simulation through every chain, the clock-tree check (insertion, skew and SRAM clock offset), the targets check (outline, utilization, pins, macros, routing layers, turnaround, symbol time, one-cycle accumulators) and the scan-chain check. A revision's checks write to `build/checks/eco1` or `build/checks/eco2`. `THREADS` (8) sets the flow's threads and `SIGNOFF_CORES` (5) each sign-off run's cores. In run r7 on this machine (15 cores, partly shared with other runs) the base took 1 h 47 min to its final database (detailed routing 50 minutes, the routed repair 21), an ECO stage 12 to 14 minutes in two sessions (flow/eco.tcl, then flow/eco_route.tcl) and a sign-off run about 30 minutes, and the whole `make signoff` from an empty checkout 2 h 51 min. Run r6's `make final` took 2 h 13 min beside other runs, with detailed routing at 57 minutes. A loaded or slower machine takes much longer, so start a release run at the start of a session.
+builds the base from the RTL to the GDS wherever a stage's inputs changed, starts `signoff run signoff/ulr_rx.toml` into `build/signoff/full` (log in `build/signoff/full.log`), builds revision B and then revision C and starts each one's sign-off run as soon as its layout is there, and then runs the project's own checks on all three: the four-state simulation (xprop), the scan shift simulation through every chain, the clock-tree check (insertion, skew and SRAM clock offset), the targets check (outline, utilization, pins, macros, routing layers, turnaround, symbol time, one-cycle accumulators) and the scan-chain check. A revision's checks write to `build/checks/eco1` or `build/checks/eco2`. Each sign-off run's record check compares its figures with runs/signoff.csv; `SIGNOFF_FLAGS=--record` writes that file anew instead, for a change that is meant to move a recorded figure. The lock check compares the limits with the locked copy where the checkout has one beside it. `THREADS` (8) sets the flow's threads and `SIGNOFF_CORES` (5) each sign-off run's cores. In run r7 on this machine (15 cores, partly shared with other runs) the base took 1 h 47 min to its final database (detailed routing 50 minutes, the routed repair 21), an ECO stage 12 to 14 minutes in two sessions (flow/eco.tcl, then flow/eco_route.tcl) and a sign-off run about 30 minutes, and the whole `make signoff` from an empty checkout 2 h 51 min. Run r6's `make final` took 2 h 13 min beside other runs, with detailed routing at 57 minutes. A loaded or slower machine takes much longer, so start a release run at the start of a session.
 
 The flow's stages after detailed routing are the routed repair (5_3, extracted electrical and timing repair, SRAM clock edits and an incremental route), the trunk reroute (5_4, every net with a non-default rule routed again on its own) and the last SRAM clock stage (5_5), then fill and the GDS.
 
-`make handoff` writes, for each revision, the LEF, the Liberty models of each corner with an early model for hold beside each, the netlist, the SPEF of each corner and the SDC of each mode, and then reads each revision's views back as the chip level will (doc/integration.rst, read-back): four instances linked and placed on a floorplan at each corner, the models timed against the routed netlist with its SPEF, the abstract's pins and obstructions against the GDS, and the metal density. A failed comparison fails the target; `make handoff_tamper` shows it failing on a tampered copy of the views.
+`make handoff` (18 minutes in run r7) writes, for each revision, the LEF, the Liberty models of each corner with an early model for hold beside each, the netlist, the SPEF of each corner and the SDC of each mode, and then reads each revision's views back as the chip level will (doc/integration.rst, read-back): four instances linked and placed on a floorplan at each corner, the models timed against the routed netlist with its SPEF, the abstract's pins and obstructions against the GDS, and the metal density. A failed comparison fails the target; `make handoff_tamper` shows it failing on a tampered copy of the views.
 
 ## Releases
 
