@@ -69,10 +69,8 @@ ECOs
 Not run or unchecked
 --------------------
 
-- Run r6 is one checkout begun empty, but with two make calls: ``make final`` at commit 802d782 and ``make signoff`` after a pull to commit 3fbc3d9, whose changes were in the ECO stage and documents only, so no base stage was redone (runs/signoff-r6.rst). Its base is byte for byte run r5's.
-- The record check compared nothing in run r6, since it wrote runs/signoff.csv.
-- The sign-off lock check had nothing to compare in the release checkout; ``signoff lock`` in the working checkout passed.
-- No chip-level tool has read the hand-off views.
+- Run r6 was one checkout begun empty, but with two make calls, and its record check compared nothing and its lock check found no locked files. Run r7 (runs/signoff-r7.rst) closed all three: one ``make signoff`` in an empty checkout of commit c51bf52 beside the locked files, without ``--record``, gave SIGNOFF PASS on all three revisions with the lock and record checks compared and passed, and rebuilt r6's three final databases byte for byte.
+- The hand-off views are read back by OpenROAD and OpenSTA only (``make handoff``, doc/integration.rst); no other chip-level tool has read them.
 - The rule that buffers new loads on start nets above half their limit rests on one trial (wdata_q[6] in revision B), not on a bound.
 - The stage's repair_design and hold decisions use placement estimates; the routed figures come from the final report's extraction and from sign-off.
 - The ECO stage's stop at more than 150 added cells has not fired in a real run; no revision came near it after the cone remapping. A copy of flow/eco.tcl with the comparison lowered to 100 (its message still names 150), run on run r6's base for revision B, stopped with exit code 1 at 121 cells.
