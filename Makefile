@@ -4,8 +4,13 @@ RTL      ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad
 YOSYS    ?= yosys
 KLAYOUT_PYTHON ?= python3
+# A derivative layout (compact.mk) names its own settings file and its own macro and pin
+# scripts; the released layouts leave them at these defaults.
+FLOW_OVERLAY ?=
+MACROS_TCL   ?= flow/macros.tcl
+PINS_TCL     ?= flow/pins.tcl
 
-export THREADS FLOW_DIR
+export THREADS FLOW_DIR FLOW_OVERLAY
 export RTL_FILES := $(RTL)
 # Yosys's abc hangs with a long TMPDIR or a dumb terminal.
 export TMPDIR := /tmp
@@ -66,43 +71,43 @@ define run
 	fi
 endef
 
-$(FLOW_DIR)/1_synth.hash: $(RTL) flow/synth.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/1_synth.hash: $(RTL) flow/synth.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
 
-$(FLOW_DIR)/2_1_floorplan.hash: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/2_1_floorplan.hash: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.hash
 	$(call run,2_1_floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
-$(FLOW_DIR)/2_2_macros.hash: $(FLOW_DIR)/2_1_floorplan.odb flow/macros.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/2_2_macros.hash: $(FLOW_DIR)/2_1_floorplan.odb $(MACROS_TCL) flow/macro_keepouts.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_2_macros.hash
-	$(call run,2_2_macros,$(OPENROAD) -no_init -exit flow/macros.tcl)
+	$(call run,2_2_macros,$(OPENROAD) -no_init -exit $(MACROS_TCL))
 
-$(FLOW_DIR)/2_3_pins.hash: $(FLOW_DIR)/2_2_macros.odb flow/pins.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/2_3_pins.hash: $(FLOW_DIR)/2_2_macros.odb $(PINS_TCL) flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_3_pins.hash
-	$(call run,2_3_pins,$(OPENROAD) -no_init -exit flow/pins.tcl)
+	$(call run,2_3_pins,$(OPENROAD) -no_init -exit $(PINS_TCL))
 
-$(FLOW_DIR)/2_4_scan.hash: $(FLOW_DIR)/2_3_pins.odb flow/scan.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/2_4_scan.hash: $(FLOW_DIR)/2_3_pins.odb flow/scan.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/2_4_scan.odb: $(FLOW_DIR)/2_4_scan.hash
 	$(call run,2_4_scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
 
-$(FLOW_DIR)/2_5_pdn.hash: $(FLOW_DIR)/2_4_scan.odb flow/pdn.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/2_5_pdn.hash: $(FLOW_DIR)/2_4_scan.odb flow/pdn.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/2_5_pdn.odb: $(FLOW_DIR)/2_5_pdn.hash
 	$(call run,2_5_pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-$(FLOW_DIR)/3_place.hash: $(FLOW_DIR)/2_5_pdn.odb flow/place.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/3_place.hash: $(FLOW_DIR)/2_5_pdn.odb flow/place.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
 	$(call run,3_place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
 # Both modes' constraints are read strictly on the placed design and held to check_setup.
-$(FLOW_DIR)/3_place_sdc.hash: $(FLOW_DIR)/3_place.odb flow/constraints.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
+$(FLOW_DIR)/3_place_sdc.hash: $(FLOW_DIR)/3_place.odb flow/constraints.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/3_place.sdc_checked: $(FLOW_DIR)/3_place_sdc.hash
 	$(call run,3_place_func,env MODE=func CHECKPOINT=3_place $(OPENROAD) -no_init -exit flow/constraints.tcl)
@@ -117,59 +122,59 @@ $(FLOW_DIR)/reports/place.png: $(FLOW_DIR)/3_place_picture.hash
 picture: $(FLOW_DIR)/reports/place.png
 
 # SCAN, CLOCK TREE AND REPAIR
-$(FLOW_DIR)/4_1_scan_stitch.hash: $(FLOW_DIR)/3_place.odb flow/scan_stitch.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/4_1_scan_stitch.hash: $(FLOW_DIR)/3_place.odb flow/scan_stitch.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/4_1_scan_stitch.odb: $(FLOW_DIR)/4_1_scan_stitch.hash
 	$(call run,4_1_scan_stitch,$(OPENROAD) -no_init -exit flow/scan_stitch.tcl)
 
-$(FLOW_DIR)/4_2_cts.hash: $(FLOW_DIR)/4_1_scan_stitch.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/4_2_cts.hash: $(FLOW_DIR)/4_1_scan_stitch.odb flow/cts.tcl flow/clock_report.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/4_2_cts.odb: $(FLOW_DIR)/4_2_cts.hash
 	$(call run,4_2_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 
-$(FLOW_DIR)/4_3_repair.hash: $(FLOW_DIR)/4_2_cts.odb flow/repair.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/4_3_repair.hash: $(FLOW_DIR)/4_2_cts.odb flow/repair.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/4_3_repair.odb: $(FLOW_DIR)/4_3_repair.hash
 	$(call run,4_3_repair,$(OPENROAD) -no_init -exit flow/repair.tcl)
 
 # ROUTING
-$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_3_repair.odb flow/global_route.tcl flow/routing.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/5_1_grt.hash: $(FLOW_DIR)/4_3_repair.odb flow/global_route.tcl flow/routing.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
 	$(call run,5_1_grt,$(OPENROAD) -no_init -exit flow/global_route.tcl)
 
-$(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/5_2_route.hash: $(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl flow/routing.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
 	$(call run,5_2_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
 # Repair on the routed and extracted design, then an incremental route.
-$(FLOW_DIR)/5_3_repair.hash: $(FLOW_DIR)/5_2_route.odb flow/route_repair.tcl flow/routing.tcl flow/extract.tcl flow/extract_checkpoint.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/5_3_repair.hash: $(FLOW_DIR)/5_2_route.odb flow/route_repair.tcl flow/routing.tcl flow/extract.tcl flow/extract_checkpoint.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/5_3_repair.hash
 	$(call run,5_2_route_extract,env CHECKPOINT=5_2_route $(OPENROAD) -no_init -exit flow/extract_checkpoint.tcl)
 	$(call run,5_3_repair,$(OPENROAD) -no_init -exit flow/route_repair.tcl)
 
 # The clock trunk routed again as nets of their own, and extracted.
-$(FLOW_DIR)/5_4_trunk.hash: $(FLOW_DIR)/5_3_repair.odb flow/trunk_reroute.tcl flow/routing.tcl flow/extract.tcl flow/extract_checkpoint.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/5_4_trunk.hash: $(FLOW_DIR)/5_3_repair.odb flow/trunk_reroute.tcl flow/routing.tcl flow/extract.tcl flow/extract_checkpoint.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/5_4_trunk.odb: $(FLOW_DIR)/5_4_trunk.hash
 	$(call run,5_4_trunk,$(OPENROAD) -no_init -exit flow/trunk_reroute.tcl)
 	$(call run,5_4_trunk_extract,env CHECKPOINT=5_4_trunk $(OPENROAD) -no_init -exit flow/extract_checkpoint.tcl)
 
 # SRAM clock offsets set again on the trunk's extraction, with an incremental route.
-$(FLOW_DIR)/5_5_clock.hash: $(FLOW_DIR)/5_4_trunk.odb flow/clock_eco.tcl flow/clock_report.tcl flow/routing.tcl flow/extract.tcl flow/settings.tcl constraints/ulr_rx.func.sdc FORCE
+$(FLOW_DIR)/5_5_clock.hash: $(FLOW_DIR)/5_4_trunk.odb flow/clock_eco.tcl flow/clock_report.tcl flow/routing.tcl flow/extract.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/5_5_clock.odb: $(FLOW_DIR)/5_5_clock.hash
 	$(call run,5_5_clock,$(OPENROAD) -no_init -exit flow/clock_eco.tcl)
 
 # FINAL DATABASE, GDS AND REPORTS
-$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_5_clock.odb flow/final.tcl flow/settings.tcl FORCE
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_5_clock.odb flow/final.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
 	$(call run,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
-$(FLOW_DIR)/6_final_sdc.hash: $(FLOW_DIR)/6_final.odb flow/constraints.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
+$(FLOW_DIR)/6_final_sdc.hash: $(FLOW_DIR)/6_final.odb flow/constraints.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/6_final.sdc_checked: $(FLOW_DIR)/6_final_sdc.hash
 	$(call run,6_final_func,env MODE=func CHECKPOINT=6_final $(OPENROAD) -no_init -exit flow/constraints.tcl)
@@ -184,7 +189,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.hash
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
 	  --gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS))
 
-$(FLOW_DIR)/6_final_report.hash: $(FLOW_DIR)/6_final.odb flow/final_report.tcl flow/extract.tcl flow/clock_report.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
+$(FLOW_DIR)/6_final_report.hash: $(FLOW_DIR)/6_final.odb flow/final_report.tcl flow/extract.tcl flow/clock_report.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/reports/final_timing.rpt: $(FLOW_DIR)/6_final_report.hash
 	$(call run,6_final_report,env MODE=func $(OPENROAD) -no_init -exit flow/final_report.tcl)
@@ -203,7 +208,7 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/6_layout_picture.hash
 
 # HAND-OFF VIEWS
 # The func report session writes the routed SPEF of each corner.
-$(FLOW_DIR)/7_handoff.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/final_timing.rpt flow/handoff.tcl flow/settings.tcl constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
+$(FLOW_DIR)/7_handoff.hash: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/final_timing.rpt flow/handoff.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc constraints/ulr_rx.shift.sdc FORCE
 	$(hash)
 $(FLOW_DIR)/handoff/ulr_rx.lef: $(FLOW_DIR)/7_handoff.hash
 	$(call run,7_handoff_func,env MODE=func $(OPENROAD) -no_init -exit flow/handoff.tcl)
@@ -356,3 +361,4 @@ ci:
 include eco/eco.mk
 include formal/combine_seq.mk
 include formal/ingest_track.mk
+include compact.mk

@@ -352,3 +352,10 @@ proc macro_problems {} {
   }
   return $problems
 }
+
+# DERIVATIVE LAYOUT
+# A derivative reads its own figures after these, from the file that FLOW_OVERLAY
+# names, so that the released layouts' settings stay as they were.
+if {[info exists ::env(FLOW_OVERLAY)] && $::env(FLOW_OVERLAY) ne ""} {
+  source $::env(FLOW_OVERLAY)
+}

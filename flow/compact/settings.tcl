@@ -1,0 +1,14 @@
+# FLOORPLAN
+# The compact outline: a 3:2 core of 4,655 sites by 394 rows inside the base's margins,
+# about 59% utilization at synthesis (doc/compact.rst).
+set core_width       2234.40
+set core_height      1489.32
+set die_width        2274.72
+set die_height       1534.68
+set sizing_utilization 0.59
+
+# MACRO COLUMNS
+# Channel heights between the pin edges of facing macros.
+set bank_channel     130.0
+set grid_channel     149.0
+set back_gap         10.0

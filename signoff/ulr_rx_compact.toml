@@ -1,0 +1,59 @@
+include = "signoff/ulr_rx_compact.limits.toml"
+name = "ulr_rx-compact"
+design = "build/eco2/src/design.json"
+patience = 4
+# The tester drives both clock ports from one source in shift mode.
+related_clocks = [["scan_chan_clk", "scan_clk"]]
+
+[files]
+synth = "build/compact/flow/1_synth.v"
+odb = "build/compact/flow/6_final.odb"
+gds = "build/compact/flow/6_final.gds"
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ulr_rx.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ulr_rx.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "chan_rst_n"]
+reason = "outside pins, asserted asynchronously and released through the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.u_fifo.wr_gray", "u_ingest.u_fifo.rd_gray"]
+reason = "Gray pointers of the sample FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan_rst_sync.stage2", "u_ingest.u_fifo.chan_run"]
+reason = "the chan_clk reset level enters clk as a synchronous clear of the read side, and the read side's release returns to chan_clk before smp_ready rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.u_fifo.g_word[*].word"]
+to = ["u_ingest.fill_data"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written"
