@@ -93,3 +93,33 @@ A second reading of the plan against the requirements found six more cases. S1 t
      - ``pass_power`` left u_seq and nothing read it, so synthesis removed it, and the strongest user's power of an iteration was held nowhere. ECO 1 would have had to add at least 24 flops and their routing after freeze, against its limit of 150 cells.
      - The read-only registers STRONGEST and PASS hold the strongest user's power and number of the iteration and the pass's user power and number, which the host also needs for the link budget. The targets check fails when their flops are missing from the synthesized netlist.
      - bench run ``registers``; targets check
+
+Compact derivative
+------------------
+
+The compact derivative (doc/compact.rst) was reviewed against the requirements, the released flow and the derivative's limits. The table keeps the failing cases and where each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - The base's macro rows do not fit across the compact core. Two banks and a grid macro take 2,155 um of a 2,234 um core, so the released macro script, scaled to the compact core, overlaps u_bank_e0 and u_grid0 by 140 um and leaves no south gap for the register port and scan pins.
+     - The derivative has its own macro script: banks in a west column of two facing pairs, grid and tracking macros in an east column of three facing pairs, the logic band between them and a south-west strip for the clock entry, the ingest and the south pins.
+     - macro legality in the macro stage and the floorplan check on the placed derivative (``make compact_check``, passed at commit of run cp1)
+   * - C2
+     - Channels between facing grid macros are too short for logic. The tracking unit's logic is about 0.066 mm2, against about 0.046 mm2 of rows in the base's channel N scaled to the compact core, and 282 grid bus nets meet about 500 horizontal tracks at a channel mouth.
+     - The channels hold the macros' capture, request and hold cells, the tracking unit and the combiner sit in the band, and the east column's three channels are 145 to 149 um high, spaced equally.
+     - global route of the placed derivative, run cp1: no overflow on any layer (Metal2 34%, Metal3 27%, Metal4 9%, Metal5 5% used)
+   * - C3
+     - Shared flow scripts rebuild the released revisions. Every base stage and both ECO stages hash flow/settings.tcl, so an edit there reruns revisions A, B and C and puts their checksums at risk.
+     - The derivative's figures and its macro and pin scripts live in flow/compact/ and reach the shared stages only through the FLOW_OVERLAY variable, which the released targets leave empty. The shared scripts that had to change are shown byte for byte by a rebuild.
+     - base rebuilt from an empty clone of commit 6e10e6b with the final DEF and netlist equal to run r7's (runs/compact-floorplan.rst); a release run of both layouts is still to come
+   * - C4
+     - The derivative's limit bounds only the die area. A 2,500 x 1,390 um die (1.8:1, 3.48 mm2) passes the area goal, and so does an outline that moves later.
+     - The targets check holds the core to 3:2 within a site across or a row up, and to the derivative's fixed figures.
+     - targets check seen failing on a 2,460.00 x 1,383.48 um core (runs/compact-floorplan.rst)

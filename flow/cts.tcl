@@ -111,6 +111,12 @@ proc split_sinks {sinks axis} {
     if {$sum < $total / 2.0} { lappend low $sink } else { lappend high $sink }
     incr sum [lindex $sink 3]
   }
+  # A clock gate that outweighs the rest of its group at the far end would leave the
+  # upper half empty, so it goes there alone.
+  if {![llength $high]} {
+    set high [list [lindex $low end]]
+    set low [lrange $low 0 end-1]
+  }
   return [list $low $high]
 }
 

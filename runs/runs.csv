@@ -33,3 +33,7 @@ r6-eco2,3fbc3d9,signoff,0.121,0.000,0.040,0,0,712459,revision C in run r6: SIGNO
 r7,c51bf52,signoff,0.122,0.000,0.040,0,0,709770,release 1.2: one make signoff in an empty checkout of c51bf52 beside the locked files and without --record: SIGNOFF PASS for the base (30 checks; lock and record compared and passed); final DEF and netlist byte for byte r6's; all own checks pass; make handoff read-back passes; runs/signoff-r7.rst
 r7-eco1,c51bf52,signoff,0.122,0.000,0.040,0,0,711675,revision B in run r7: SIGNOFF PASS (31 checks); byte for byte r6's layout; 124 added 0 moved 17 removed; all own checks pass; read-back passes
 r7-eco2,c51bf52,signoff,0.121,0.000,0.040,0,0,712459,revision C in run r7: SIGNOFF PASS (31 checks); byte for byte r6's layout; 52 added 0 moved 5 removed; all own checks pass; read-back passes
+cp1,6e10e6b,3_place,0.290,0.000,,,,2024092,compact derivative first cut; placement estimate; runs/compact-floorplan.rst
+cp1-grt,6e10e6b,3_place,-0.486,-5.731,,0,,,compact first cut; global route of the placed design before the clock tree; no overflow on any layer
+cp1-cts,6e10e6b,4_3_repair,-0.264,-1.340,-0.233,,,,compact first cut after the split fix in flow/cts.tcl; full flow continuing
+A-check,6e10e6b,6_final,,,,,,,base rebuilt in an empty clone with the settings-file hook: 6_final.def and 6_final.v equal to r7; B and C also equal

@@ -245,7 +245,13 @@ proc side_of {name} {
   }
   return none
 }
-set west_bank [lindex [lsort -integer [lmap inst $macros {[$inst getBBox] xMin}]] 0]
+# The clock corner ends at the first macro that stands within 220 um of the south edge.
+set south_reach [expr {[$core yMin] + round(220.0 * $dbu)}]
+set west_bank [$core xMax]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box yMin] < $south_reach} { set west_bank [expr {min($west_bank, [$box xMin])}] }
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue

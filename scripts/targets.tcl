@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 set out_dir          [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/checks/targets"}]
-set planned_util     0.46
+set planned_util     $sizing_utilization
 set aspect_tolerance 0.01
 set turnaround_limit 9
 set symbol_required  30000
@@ -67,6 +67,12 @@ proc check_outline {} {
     [um [$die dx]] [um [$die dy]] $die_aspect]
   if {abs($aspect / 1.5 - 1.0) > $aspect_tolerance} {
     fail [format "core aspect %.4f is not 3:2" $aspect]
+  }
+  # 3:2 to within one site across or one row up.
+  set site_width 0.48
+  set row_height 3.78
+  if {abs($width - 1.5 * $height) > $site_width && abs($height - $width / 1.5) > $row_height} {
+    fail [format "core %.2f x %.2f um is more than a site or a row off 3:2" $width $height]
   }
   foreach {name found frozen} [list "core width" $width $::core_width "core height" $height $::core_height \
       "die width" [um [$die dx]] $::die_width "die height" [um [$die dy]] $::die_height] {

@@ -12,3 +12,7 @@ set sizing_utilization 0.59
 set bank_channel     130.0
 set grid_channel     149.0
 set back_gap         10.0
+
+# The bank and grid channels leave 50 to 70 um between halos for the macros' capture,
+# request and hold cells, so only gaps narrower than that get a soft blockage.
+set narrow_gap       40.0

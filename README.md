@@ -12,6 +12,9 @@ All three revisions are signed off. Run r7, one `make THREADS=8 signoff` in an e
 
 The figures in this README come from run r7 at commit c51bf52 unless a row names another run.
 
+The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) is open and not signed off. Its first-cut floorplan placed and globally routed without overflow on any layer, with slow setup at -0.486 ns on route estimates before the clock tree (run cp1, runs/compact-floorplan.rst); its full flow, sign-off run, own checks, hand-off views and release 1.3 are still to come. An empty clone of commit 6e10e6b, which holds the derivative's settings-file hook, rebuilt revisions A, B and C with the final DEF and netlist of each equal to run r7's; the later fix in flow/cts.tcl has not yet been through such a rebuild.
+
+
 RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Two changes after freeze, both in commit 97b21cb, each with its reason:
 
 - Demap scale: a demap that spans an exponent rise of its own user kept sending pairs at the new scale, and llr_ready may stay low for as long as the decoder likes (design review S5). The demapper now adds up its user's rises during the demap and shifts later words back, saturating at the LLR clamp. Bench run demap_rise covers it.
@@ -60,6 +63,8 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 
 ## Open items and known weaknesses
 
+- ulr_rx-compact is not signed off: no routed database, sign-off run, own checks, power or IR figure exists for it yet. Its placed timing on route estimates (-0.486 ns, 5.8% of the period) is past the 5% guide for starting detailed routing, and only the first-cut arrangement was tried.
+- flow/cts.tcl now moves a lone heavy clock gate into an empty half of a sink split; the released layouts never meet the case, but no rebuild of A, B and C has run with this change.
 - The ECO stage's own timing reading uses placement estimates on every net, and the final report's extraction is the first routed reading; sign-off then judges the revision. In run r6a the stage read +1.300 ns on revision B's new flop inputs and +2.113 ns on revision C's before routing, and sign-off found no path of either below the base's +0.12 ns. New loads on start nets are buffered when the start's extracted load or slew is above half the limit, a rule of thumb from one trial (runs/signoff-r6.rst), not a bound.
 - The routed repair (5_3) estimates its own new nets, then reads the previous stage's SPEF, which drops the estimate of every net that the SPEF does not name. The ECO stage no longer does this. In 5_3 the resizer estimates the nets it changes itself, and the stage's extracted checks afterwards passed in runs r5 and r6, but the stage's own "new nets estimated" line reads those nets without wire.
 - The flow's extraction reads setup about 0.19 ns worse and fast-corner hold about 0.06 ns worse than sign-off, since it takes the corners' capacitance 12% above and below the nominal extraction while sign-off extracts once with nominal rules. The routed repair decides on the flow's figures, so it is conservative.
@@ -111,6 +116,12 @@ builds the base from the RTL to the GDS wherever a stage's inputs changed, start
 The flow's stages after detailed routing are the routed repair (5_3, extracted electrical and timing repair, SRAM clock edits and an incremental route), the trunk reroute (5_4, every net with a non-default rule routed again on its own) and the last SRAM clock stage (5_5), then fill and the GDS.
 
 `make handoff` (18 minutes in run r7) writes, for each revision, the LEF, the Liberty models of each corner with an early model for hold beside each, the netlist, the SPEF of each corner and the SDC of each mode, and then reads each revision's views back as the chip level will (doc/integration.rst, read-back): four instances linked and placed on a floorplan at each corner, the models timed against the routed netlist with its SPEF, the abstract's pins and obstructions against the GDS, and the metal density. A failed comparison fails the target; `make handoff_tamper` shows it failing on a tampered copy of the views.
+
+## Compact derivative
+
+    make THREADS=8 signoff_compact
+
+builds ulr_rx-compact from revision C's source copy in build/compact (`make compact`), runs `signoff run signoff/ulr_rx_compact.toml` into build/signoff/compact and then the own checks into build/checks/compact. `make compact_place` and `make compact_check` stop after placement, and `make handoff_compact` writes and reads back its views. The derivative's outline, macro and pin places are in flow/compact/; the released stage scripts read them only when FLOW_OVERLAY names flow/compact/settings.tcl, which the released targets leave empty.
 
 ## Releases
 
