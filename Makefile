@@ -348,7 +348,8 @@ synth_lanes:
 .PHONY: synth_lanes
 
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutant checks, the LANES = 1 bench, the flow through detailed placement, the early sign-off run and the floorplan check.
+# Bench, coverage and mutant checks, the LANES = 1 bench, the flow through detailed placement, the early sign-off run and the floorplan check,
+# then the compact derivative's placement, floorplan check and early run. Its source copy is revision C's, checked above.
 ci:
 	signoff run signoff/ulr_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 	$(MAKE) bench_lanes1
@@ -357,6 +358,8 @@ ci:
 	signoff run signoff/ulr_rx_eco2.toml --only design,bench --out build/signoff/ci_eco2
 	$(MAKE) place check
 	signoff run signoff/ulr_rx.toml --early $(FLOW_DIR)/3_place.odb --out build/signoff/ci_early
+	$(MAKE) compact_check
+	signoff run signoff/ulr_rx_compact.toml --early $(COMPACT_FLOW)/3_place.odb --out build/signoff/ci_compact_early
 .PHONY: ci
 include eco/eco.mk
 include formal/combine_seq.mk
