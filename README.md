@@ -106,7 +106,7 @@ The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make ci
 
-runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check. `.ci/run` installs what is missing and calls it. Fresh clones passed it with an empty HOME on 4 threads: commit c51bf52 (release 1.2) in 518 s beside the release run, and commit 760e073 in 501 s.
+runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. Fresh clones passed it with an empty HOME on 4 threads: commit c51bf52 (release 1.2) in 518 s beside the release run, and commit 760e073 in 501 s.
 
 ## Sign-off and hand-off
 
