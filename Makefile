@@ -81,12 +81,12 @@ $(FLOW_DIR)/2_1_floorplan.hash: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/se
 $(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.hash
 	$(call run,2_1_floorplan,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 
-$(FLOW_DIR)/2_2_macros.hash: $(FLOW_DIR)/2_1_floorplan.odb $(MACROS_TCL) flow/macro_keepouts.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
+$(FLOW_DIR)/2_2_macros.hash: $(FLOW_DIR)/2_1_floorplan.odb $(MACROS_TCL) flow/macros_head.tcl flow/macro_keepouts.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/2_2_macros.odb: $(FLOW_DIR)/2_2_macros.hash
 	$(call run,2_2_macros,$(OPENROAD) -no_init -exit $(MACROS_TCL))
 
-$(FLOW_DIR)/2_3_pins.hash: $(FLOW_DIR)/2_2_macros.odb $(PINS_TCL) flow/settings.tcl $(FLOW_OVERLAY) FORCE
+$(FLOW_DIR)/2_3_pins.hash: $(FLOW_DIR)/2_2_macros.odb $(PINS_TCL) flow/pins_head.tcl flow/pins_tail.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/2_3_pins.odb: $(FLOW_DIR)/2_3_pins.hash
 	$(call run,2_3_pins,$(OPENROAD) -no_init -exit $(PINS_TCL))

@@ -1,40 +1,4 @@
-source flow/settings.tcl
-
-read_checkpoint 2_2_macros
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-
-proc box_of {name} {
-  global dbu
-  set box [[find_macro $name] getBBox]
-  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
-
-proc on_track {value} {
-  global track_pitch_x
-  return [expr {round($value / $track_pitch_x) * $track_pitch_x}]
-}
-
-proc bus {args} {
-  set names {}
-  foreach pattern $args {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-
-# CLOCK AND RESET
-# Both enter at the southwest corner, in the channel west of the south row.
-set core_x [expr {double([$core xMin]) / $dbu}]
-set pin_size {0.20 1.00}
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list [on_track [expr {$core_x + 40.0}]] 0] \
-  -pin_size $pin_size -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_vertical -location [list [on_track [expr {$core_x + 50.0}]] 0] \
-  -pin_size $pin_size -force_to_die_boundary
+source flow/pins_head.tcl
 
 # WEST
 # Samples and frame strobe face the ingest, in the band between the macro rows.
@@ -63,27 +27,4 @@ foreach group [list [bus reg_addr*] [bus reg_wdata*] [bus reg_rdata*] [bus scan_
   set_io_pin_constraint -group -order -pin_names $group
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1 -min_distance_in_tracks
-
-# CHECK
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    stop "pin [$bterm getName] is not placed"
-  }
-}
-
-set report [open $report_dir/pins.rpt w]
-set names {}
-foreach bterm [$block getBTerms] {
-  lappend names [$bterm getName]
-}
-foreach name [lsort -dictionary $names] {
-  set bterm [$block findBTerm $name]
-  set pin [lindex [$bterm getBPins] 0]
-  set box [lindex [$pin getBoxes] 0]
-  puts $report [format "%-16s %-8s %9.2f %9.2f" [$bterm getName] [[$box getTechLayer] getName] \
-    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-close $report
-
-write_checkpoint 2_3_pins
+source flow/pins_tail.tcl

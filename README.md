@@ -64,7 +64,7 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 ## Open items and known weaknesses
 
 - ulr_rx-compact is not signed off: no routed database, sign-off run, own checks, power or IR figure exists for it yet. Its placed timing on route estimates (-0.486 ns, 5.8% of the period) is past the 5% guide for starting detailed routing, and only the first-cut arrangement was tried.
-- flow/compact/pins.tcl and flow/compact/macros.tcl repeat the released pin and macro scripts' helpers, clock-pin steps and reports (the `duplicates` command lists both pairs); they were copied rather than shared so that the released scripts stay as rebuilt, and are to be merged once a rebuild can show A, B and C unchanged.
+- The derivative's pin and macro scripts share their first and last parts with the released ones (flow/pins_head.tcl, flow/pins_tail.tcl, flow/macros_head.tcl). Their pin-region steps still have the same shape with other figures (the `duplicates` command lists one such pair), since each places the pins against its own macros. The base's and the derivative's 2_1 to 2_3 databases and reports built with the shared parts were byte for byte those of the scripts before (base against an empty clone of 02be461, derivative against its run of the same day); the whole release rebuild has not yet been run on them.
 - flow/cts.tcl now moves a lone heavy clock gate into an empty half of a sink split; the released layouts never meet the case, but no rebuild of A, B and C has run with this change.
 - The ECO stage's own timing reading uses placement estimates on every net, and the final report's extraction is the first routed reading; sign-off then judges the revision. In run r6a the stage read +1.300 ns on revision B's new flop inputs and +2.113 ns on revision C's before routing, and sign-off found no path of either below the base's +0.12 ns. New loads on start nets are buffered when the start's extracted load or slew is above half the limit, a rule of thumb from one trial (runs/signoff-r6.rst), not a bound.
 - The routed repair (5_3) estimates its own new nets, then reads the previous stage's SPEF, which drops the estimate of every net that the SPEF does not name. The ECO stage no longer does this. In 5_3 the resizer estimates the nets it changes itself, and the stage's extracted checks afterwards passed in runs r5 and r6, but the stage's own "new nets estimated" line reads those nets without wire.
