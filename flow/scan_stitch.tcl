@@ -60,11 +60,24 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER
-# Flops are ordered along a serpentine of horizontal strips across the core and then cut
-# into chains of equal length.
+# Each flop is keyed by its 40 um horizontal strip and by its x, negated in odd strips.
+# With scan_order "columns" the flops are sorted on that signed x first and on the strip
+# after it: the odd strips' flops from east to west, then the even strips' from west to
+# east, so that neighbours in a chain share an x whatever their y. The released layouts
+# are built so; their macros lie in rows north and south of the band, and such hops stay
+# inside it. With scan_order "strips" the sort is on the strip first, a serpentine of
+# horizontal strips; the compact derivative's channels run east to west between macro
+# columns, where a hop at one x from channel to channel must go round the macros.
+# Either order is then cut into chains of equal length.
+if {![info exists scan_order]} {
+  set scan_order columns
+}
+if {$scan_order ni {columns strips}} {
+  stop "scan_order is '$scan_order', not columns or strips"
+}
 set strip [expr {round(40.0 * $dbu)}]
 proc serpentine {insts} {
-  global strip second_of
+  global strip second_of scan_order
   set followers [dict values $second_of]
   set keyed {}
   foreach inst $insts {
@@ -73,8 +86,13 @@ proc serpentine {insts} {
     set row [expr {$y / $strip}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
+  if {$scan_order eq "columns"} {
+    set sorted [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  } else {
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  }
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item $sorted {
     set inst [lindex $item 2]
     lappend ordered $inst
     if {[dict exists $second_of $inst]} { lappend ordered [dict get $second_of $inst] }

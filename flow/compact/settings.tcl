@@ -16,3 +16,10 @@ set back_gap         10.0
 # The bank and grid channels leave 50 to 70 um between halos for the macros' capture,
 # request and hold cells, so only gaps narrower than that get a soft blockage.
 set narrow_gap       40.0
+
+# SCAN ORDER
+# Chains follow horizontal strips (flow/scan_stitch.tcl): the channels run east to west
+# between the macro columns, and a hop at one x from channel to channel would go round
+# the macros. Run cp1's first full pass, stitched in the released column order, had
+# 14,233 of vertical global-route overflow over the macros, nearly all on scan nets.
+set scan_order       strips
