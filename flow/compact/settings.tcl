@@ -19,7 +19,7 @@ set narrow_gap       40.0
 
 # SCAN ORDER
 # Chains follow horizontal strips (flow/scan_stitch.tcl): the channels run east to west
-# between the macro columns, and a hop at one x from channel to channel would go round
+# between the macro columns, and a hop at one x from channel to channel must go round
 # the macros. Run cp1's first full pass, stitched in the released column order, had
-# 14,233 of vertical global-route overflow over the macros, nearly all on scan nets.
+# 14,351 of global-route overflow after the tree, 14,233 of it vertical over the macros.
 set scan_order       strips
