@@ -9,8 +9,10 @@ KLAYOUT_PYTHON ?= python3
 FLOW_OVERLAY ?=
 MACROS_TCL   ?= flow/macros.tcl
 PINS_TCL     ?= flow/pins.tcl
+# The routed stage that fill and the final database start from.
+FINAL_SOURCE ?= 5_5_clock
 
-export THREADS FLOW_DIR FLOW_OVERLAY
+export THREADS FLOW_DIR FLOW_OVERLAY FINAL_SOURCE
 export RTL_FILES := $(RTL)
 # Yosys's abc hangs with a long TMPDIR or a dumb terminal.
 export TMPDIR := /tmp
@@ -169,7 +171,7 @@ $(FLOW_DIR)/5_5_clock.odb: $(FLOW_DIR)/5_5_clock.hash
 	$(call run,5_5_clock,$(OPENROAD) -no_init -exit flow/clock_eco.tcl)
 
 # FINAL DATABASE, GDS AND REPORTS
-$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/5_5_clock.odb flow/final.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
 	$(call run,6_final,$(OPENROAD) -no_init -exit flow/final.tcl)

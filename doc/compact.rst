@@ -50,10 +50,24 @@ Pins
 
 flow/compact/pins.tcl places clk and rst_n 40 and 50 um from the core's south-west corner, the sample, strobe and chan_clk pins on the west edge below the bank column, the register port and scan pins on the south edge from 80 um to the east column's halo, and the LLR port on the east edge at the end of the channel between u_grid2 and u_grid3, with the demapper at its west mouth.
 
+Scan order
+----------
+
+Scan replacement and the 8 chains are the base's (7 on clk, 1 on chan_clk), but the derivative stitches its chains along a serpentine of 40 um horizontal strips (``set scan_order strips`` in flow/compact/settings.tcl). The released stitch sorts flops on their x first, so neighbours in a chain share an x whatever their y; in the base the macros lie in rows north and south of the band, and such hops stay in the band. In the derivative the grid channels run east to west between macros 785 um wide, and a hop from one channel to the next at one x must go round the column, with no vertical layer over the macros. The first full pass of run cp1, stitched in the released order, had 14,351 of global-route overflow after the tree, 14,233 of it vertical over the macros, and a demand of 724,805 against 419,499 with strips (runs/compact-floorplan.rst).
+
 Clock tree and grid
 -------------------
 
 The clock stage is the base's. The H-tree's root and taps follow the sinks' weighted medians, so they move with the floorplan: in run cp1 the root is at 1,282, 891 um in the die, the feed from the corner about 2,100 um long, and the taps lie in the band and at the mouths of the grid channels. The SRAM branches run from the root along the band, then into each channel. The power grid is the base's, with the same layers, pitches and TopMetal1 supply pins.
+
+Routed ECO
+----------
+
+The macro columns leave no vertical routing over the macros, so a net with pins on both sides of a macro stack is routed round it. Detailed routing, the routed repair and the SRAM clock stage leave a few such nets that sign-off rejects, and the derivative has one more scripted stage on the routed database, flow/compact/eco.tcl (5_6_eco), between the SRAM clock stage and fill, which the released layouts never build (the final stage starts from the stage that ``FINAL_SOURCE`` names, 5_5_clock by default):
+
+- a signal pin over its Liberty slew or capacitance limit on the extraction gets a buf_4 on its driver's output, so that the driver, an o21ai_1 for which the kit has no larger cell, no longer drives the detour;
+- a clock net with a sink over 0.16 ns of slew at the slow corner (sign-off allows 150 ps at the typical corner) has its loads grouped by y, and each group more than 150 um from the driver gets a buf_16 at its centroid;
+- after these are legalized, rerouted and extracted, each scan input under 0.05 ns of hold at the fast corner gets a delay cell in front of it, and any other pin under that margin is listed in reports/compact_eco.rpt.
 
 Flow
 ----
@@ -68,7 +82,7 @@ The derivative runs the released stage scripts with FLOW_DIR=build/compact/flow 
    * - ``make compact_place``, ``make compact_check``
      - the flow through placement, and the floorplan check
    * - ``make compact``
-     - the flow to the final database, GDS and reports
+     - the flow to the final database, GDS and reports, with the routed ECO (5_6_eco) before fill
    * - ``make signoff_compact``
      - ``make compact``, ``signoff run signoff/ulr_rx_compact.toml`` and the own checks into build/checks/compact
    * - ``make handoff_compact``

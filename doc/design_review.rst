@@ -114,11 +114,11 @@ The compact derivative (doc/compact.rst) was reviewed against the requirements, 
    * - C2
      - Channels between facing grid macros are too short for logic. The tracking unit's logic is about 0.066 mm2, against about 0.046 mm2 of rows in the base's channel N scaled to the compact core, and 282 grid bus nets meet about 500 horizontal tracks at a channel mouth.
      - The channels hold the macros' capture, request and hold cells, the tracking unit and the combiner sit in the band, and the east column's three channels are 145 to 149 um high, spaced equally.
-     - global route of the placed derivative, run cp1: no overflow on any layer (Metal2 34%, Metal3 27%, Metal4 9%, Metal5 5% used)
+     - global route of the placed derivative, run cp1: no overflow on any layer (Metal2 34%, Metal3 27%, Metal4 9%, Metal5 5% used); after the tree, run cp2 with its scan chains in strips: no overflow (cp1's released scan order overflowed by 14,351 over the macros), and detailed routing without violations (runs/compact-floorplan.rst)
    * - C3
      - Shared flow scripts rebuild the released revisions. Every base stage and both ECO stages hash flow/settings.tcl, so an edit there reruns revisions A, B and C and puts their checksums at risk.
      - The derivative's figures and its macro and pin scripts live in flow/compact/ and reach the shared stages only through the FLOW_OVERLAY variable, which the released targets leave empty. The shared scripts that had to change are shown byte for byte by a rebuild.
-     - base rebuilt from an empty clone of commit 6e10e6b with the final DEF and netlist equal to run r7's (runs/compact-floorplan.rst); a release run of both layouts is still to come
+     - A, B and C rebuilt from empty clones of commits 6e10e6b and 02be461 (the latter with the fix in flow/cts.tcl) with the final DEF and netlist equal to run r7's; the later changes to the shared pin, macro, scan-stitch and final scripts rebuilt the base's 2_1 to 2_3 and 4_1 databases byte for byte (runs/compact-floorplan.rst); a release run of both layouts is still to come
    * - C4
      - The derivative's limit bounds only the die area. A 2,500 x 1,390 um die (1.8:1, 3.48 mm2) passes the area goal, and so does an outline that moves later.
      - The targets check holds the core to 3:2 within a site across or a row up, and to the derivative's fixed figures.

@@ -1,0 +1,283 @@
+source flow/settings.tcl
+source flow/clock_report.tcl
+source flow/extract.tcl
+
+# ROUTED ECO OF THE COMPACT DERIVATIVE (5_6_eco)
+# A scripted stage on the routed database after the SRAM clock stage, before fill. The
+# derivative's macro columns leave no vertical routing over the macros, so a net whose
+# pins lie on both sides of a macro stack is routed round it. Run cp2's sign-off found
+# two kinds of such nets: five u_ingest nets from o21ai_1 cells in the south-west strip
+# to the bank channel (slow-corner slew up to 3.55 ns against 2.51; the kit has no
+# larger o21ai for the routed repair to take), and clock nets whose tree buffer sits in
+# one channel and whose sinks lie in another (clock-pin slew up to 460 ps at the typical
+# corner against 150). Each gets a buffer beside the pins that it serves:
+# - a signal pin over its slew or capacitance limit: a buf_4 on its driver's output;
+# - a clock net with a sink over clock_slew_target at the slow corner: its loads are
+#   grouped by y (a gap of more than clock_group_gap um between neighbours starts a new
+#   group, since the macros are taller than that), and each group whose nearest pin is
+#   more than clock_far um from the driver gets a buf_16 at its centroid.
+# New cells are legalized with every other cell locked, the touched nets are routed
+# again, and the result is extracted.
+set clock_slew_target 0.16
+set clock_group_gap   100.0
+set clock_far         150.0
+
+read_checkpoint 5_5_clock
+set ::clock_tree_built 1
+read_constraints func
+free_scan_enable
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/5_5_clock_$corner.spef
+}
+set report [open $report_dir/compact_eco.rpt w]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/routing.tcl
+set_route_capacity
+global_route -start_incremental
+
+# The timer prints names without the database's escapes.
+set iterm_of {}
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ ""} [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    dict set iterm_of $inst_name/[[$iterm getMTerm] getName] $iterm
+  }
+}
+proc iterm_named {name} {
+  global iterm_of
+  if {![dict exists $iterm_of $name]} {
+    stop "pin $name is not in the database"
+  }
+  return [dict get $iterm_of $name]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc microns {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# A buffer driving the given loads of a net, which its input then joins.
+set added {}
+set touched {}
+proc add_buffer {net loads master name location type} {
+  global block dbu added touched
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType $type
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lappend added $buffer
+  dict set touched [$net getName] 1
+  dict set touched [$output getName] 1
+  return $buffer
+}
+
+# SIGNAL NETS OVER A LIMIT
+# The driver moves to a short net of its own, and a buf_4 beside it drives the old net.
+set signal_buffers 0
+set signal_nets {}
+report_check_types -max_slew -max_capacitance -violators -digits 4 > $report_dir/compact_eco_electrical_before.rpt
+set text [read [open $report_dir/compact_eco_electrical_before.rpt]]
+# The nets are listed before any is changed: a net has several pins in the report.
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} continue
+  set net [[iterm_named $name] getNet]
+  if {[$net getSigType] eq "CLOCK" || [dict exists $signal_nets [$net getName]]} continue
+  dict set signal_nets [$net getName] [list $net $name $limit $value]
+}
+dict for {net_name entry} $signal_nets {
+  lassign $entry net name limit value
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    puts $report "no cell drives $net_name ($name)"
+    continue
+  }
+  set loads {}
+  foreach other [$net getITerms] {
+    if {$other ne $driver} { lappend loads $other }
+  }
+  # The buffer takes the loads; the driver keeps the old net, which now holds the buffer.
+  add_buffer $net $loads sg13g2_buf_4 eco_drive_$signal_buffers [microns $driver] SIGNAL
+  puts $report [format "buf_4 after %s on %s (%.3f of %.3f at %s)" [[$driver getInst] getName] $net_name $value $limit $name]
+  incr signal_buffers
+}
+
+# CLOCK NETS WITH A SLOW SINK
+set clock_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_target} continue
+  set iterm [iterm_named [get_full_name $pin]]
+  set net [$iterm getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts $report "[get_full_name $pin] is on the trunk net [$net getName], left as it is"
+    continue
+  }
+  dict set clock_nets [$net getName] $net
+}
+set clock_buffers 0
+dict for {net_name net} $clock_nets {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    stop "clock net $net_name has no driver"
+  }
+  lassign [microns $driver] dx dy
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [microns $iterm] x y
+    lappend keyed [list $y $x $iterm]
+  }
+  set groups {}
+  set group {}
+  set last ""
+  foreach item [lsort -real -index 0 $keyed] {
+    lassign $item y x iterm
+    if {$last ne "" && $y - $last > $clock_group_gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $item
+    set last $y
+  }
+  lappend groups $group
+  set moved 0
+  foreach group $groups {
+    set nearest 1e9
+    set sx 0.0
+    set sy 0.0
+    foreach item $group {
+      lassign $item y x
+      set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    if {$nearest <= $clock_far} continue
+    set n [llength $group]
+    set location [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    add_buffer $net [lmap item $group { lindex $item 2 }] sg13g2_buf_16 eco_clock_$clock_buffers $location CLOCK
+    puts $report [format "buf_16 eco_clock_%d on %s for %d loads at %.0f, %.0f um, %.0f um from the driver at %.0f, %.0f" \
+      $clock_buffers $net_name $n {*}$location $nearest $dx $dy]
+    incr clock_buffers
+    incr moved
+  }
+  if {!$moved} {
+    puts $report "$net_name: every load group lies within $clock_far um of the driver, left as it is"
+  }
+}
+puts $report "signal buffers $signal_buffers, clock buffers $clock_buffers"
+
+# LEGALIZE AND REROUTE
+# Only the added buffers may move. The nets with a non-default rule go again with the
+# changed ones, as in the SRAM clock stage, since the router may rip them up as
+# neighbours and leave them open.
+proc legalize_and_route {round} {
+  global block dbu added touched report report_dir
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $added} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {[catch {check_placement -verbose} message]} {
+    stop "check_placement: $message"
+  }
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    puts $report [format "%-16s %-20s at %.2f, %.2f um" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { dict set touched [$net getName] 1 }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts $report "round $round: rerouted nets [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_compact_eco$round.rpt
+  set route_args [list -output_drc $report_dir/compact_eco${round}_drc.rpt -droute_end_iter 30 -verbose 1]
+  route_with_antennas $route_args $report_dir/compact_eco${round}_antennas.rpt
+  global_connect
+}
+legalize_and_route 1
+write_checkpoint 5_6_eco
+extract_corners 5_6_eco
+report_worst_slacks "after the compact ECO's first round, extracted" $report_dir/compact_eco_timing.rpt w
+
+# HOLD ON SCAN HOPS
+# A clock pin that the buffers above make earlier can leave a scan hop from it short at
+# the fast corner (cp2: grid_wdata[60] to a bank capture flop's SCD, -0.058 ns on the
+# flow's extraction). Each SCD pin under the stage's hold margin gets a delay cell of
+# its own in front of it; shift mode has 20 ns of setup to spare. Any other pin under
+# the margin is only listed.
+set hold_margin_eco 0.05
+set added {}
+set touched {}
+global_route -start_incremental
+set hold_cells 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin_eco] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [get_property $path slack]
+  if {![string match */SCD $name]} {
+    puts $report [format "hold %.3f ns at %s, not a scan input, left as it is" $slack $name]
+    continue
+  }
+  set iterm [iterm_named $name]
+  add_buffer [$iterm getNet] [list $iterm] sg13g2_dlygate4sd3_1 eco_hold_$hold_cells [microns $iterm] SIGNAL
+  puts $report [format "delay cell eco_hold_%d at %s (hold %.3f ns at the fast corner)" $hold_cells $name $slack]
+  incr hold_cells
+}
+puts $report "scan-hop delay cells $hold_cells"
+if {$hold_cells} {
+  legalize_and_route 2
+  write_checkpoint 5_6_eco
+  extract_corners 5_6_eco
+} else {
+  global_route -end_incremental
+}
+
+# RESULT ON THE NEW EXTRACTION
+extract_corners 5_6_eco
+set over 0
+set worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $clock_slew_target} {
+    incr over
+    puts $report [format "clock pin %s still at %.3f ns" [get_full_name $pin] $slew]
+  }
+}
+puts $report [format "clock pins over %.2f ns at the slow corner after the ECO: %d, worst %.3f ns" $clock_slew_target $over $worst]
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/compact_eco_electrical.rpt
+report_clock_tree $report_dir/compact_eco_clock_tree.rpt
+report_worst_slacks "after the compact ECO, extracted" $report_dir/compact_eco_timing.rpt a
+puts [read [open $report_dir/compact_eco.rpt]]
+puts [read [open $report_dir/compact_eco_timing.rpt]]
