@@ -37,3 +37,10 @@ cp1,6e10e6b,3_place,0.290,0.000,,,,2024092,compact derivative first cut; placeme
 cp1-grt,6e10e6b,3_place,-0.486,-5.731,,0,,,compact first cut; global route of the placed design before the clock tree; no overflow on any layer
 cp1-cts,6e10e6b,4_3_repair,-0.264,-1.340,-0.233,,,,compact first cut after the split fix in flow/cts.tcl; full flow continuing
 A-check,6e10e6b,6_final,,,,,,,base rebuilt in an empty clone with the settings-file hook: 6_final.def and 6_final.v equal to r7; B and C also equal
+cp1-full,02be461,4_3_repair,-1.685,-105.138,0.186,14351,,,compact first cut stitched in the released column scan order; global route of 4_3_repair (3 extra iterations); the full flow's global route had not converged after 35 iterations and was stopped
+cp2-grt,4160935,5_1_grt,-0.221,-1.855,0.123,0,,,compact first cut with scan chains in strips; after the stage's repair and antenna repair; demand 419499 against cp1's 724805
+cp2-route,4160935,5_2_route,-0.407,-1.863,-0.040,0,0,,compact detailed route; the flow's extraction
+cp2-final,4160935,6_final,0.001,0.000,0.044,0,0,711911,compact final database; the flow's extraction; 44100 cells without fill; 63.6% of the core with macros
+cp2-eco,9f61d72,5_6_eco,0.115,0.000,0.022,0,0,713235,compact routed ECO: 5 buf_4 after o21ai_1 drivers, 15 buf_16 for far clock load groups, 35 scan-hop delay cells; figures from the final stage's extraction
+cp2-signoff,9f61d72,signoff,0.153,0.000,0.074,0,0,713235,ulr_rx-compact SIGNOFF PASS (29 checks) in the working checkout; 41.2 mW; IR 0.11% VDD 0.14% VSS; clock-tree check fails on flop skew 0.603 ns; other own checks and the hand-off read-back pass
+ABC-check,02be461,6_final,,,,,,,A B and C rebuilt in an empty clone with the flow/cts.tcl fix: every 6_final.def and 6_final.v equal to r7

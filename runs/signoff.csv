@@ -13,6 +13,20 @@ ulr_rx,setup_slack_ns,0.121967
 ulr_rx,synth_cells,34574
 ulr_rx,timed_endpoints,22568
 ulr_rx,wire_length_um,4.17518e+06
+ulr_rx-compact,bench_symbol_cycles,26669
+ulr_rx-compact,cell_area_um2,713235
+ulr_rx-compact,core_area_um2,3.32774e+06
+ulr_rx-compact,die_area_um2,3.49097e+06
+ulr_rx-compact,excepted_endpoints,141
+ulr_rx-compact,exceptions,13
+ulr_rx-compact,hold_slack_ns,0.074149
+ulr_rx-compact,max_delays_ns,8.333
+ulr_rx-compact,period_ns,8.333
+ulr_rx-compact,power_mw,41.2214
+ulr_rx-compact,setup_slack_ns,0.152657
+ulr_rx-compact,synth_cells,34787
+ulr_rx-compact,timed_endpoints,22613
+ulr_rx-compact,wire_length_um,3.07608e+06
 ulr_rx-eco1,bench_symbol_cycles,26669
 ulr_rx-eco1,cell_area_um2,711675
 ulr_rx-eco1,core_area_um2,4.28227e+06

@@ -12,7 +12,7 @@ All three revisions are signed off. Run r7, one `make THREADS=8 signoff` in an e
 
 The figures in this README come from run r7 at commit c51bf52 unless a row names another run.
 
-The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) is open and not signed off. Its first-cut floorplan placed and globally routed without overflow on any layer, with slow setup at -0.486 ns on route estimates before the clock tree (run cp1, runs/compact-floorplan.rst); its full flow, sign-off run, own checks, hand-off views and release 1.3 are still to come. An empty clone of commit 6e10e6b, which holds the derivative's settings-file hook, rebuilt revisions A, B and C with the final DEF and netlist of each equal to run r7's; the later fix in flow/cts.tcl has not yet been through such a rebuild.
+The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) has a signed-off layout from run cp2 (runs/compact-floorplan.rst): `make THREADS=8 signoff_compact` in the working checkout at commit 9f61d72 gave SIGNOFF PASS (29 checks), with the sign-off figures recorded in runs/signoff.csv by that run. Of the own checks on its final database, four-state simulation, scan shift through all 8 chains, the targets check and the scan-chain check pass, and the clock-tree check fails on flop skew: 0.603 ns against 0.6 ns (insertion 2.832 ns against 3.0, every SRAM clock 0.316 to 0.423 ns early). `make handoff_compact` wrote its views and the read-back passed. Its figures: setup slack +0.153 ns and hold slack +0.074 ns worst at sign-off, 41.2 mW on the workload run at the typical corner (the base 42.0 mW), static IR drop 0.11% of VDD and 0.14% of VSS with supplies ideal at every TopMetal1 pin shape (the base 0.11% of each), 44,155 cells without fill and 63.6% of the core with the macros. The first full pass, stitched in the released scan order, overflowed global routing over the macros and was stopped; run cp2 stitches in strips and adds a routed ECO stage for nets routed round the macro columns. Release 1.3, the one release run of A, B, C and the derivative in an empty checkout, has not been made. An empty clone of commit 02be461, which holds the fix in flow/cts.tcl, rebuilt A, B and C with every final DEF and netlist equal to run r7's; the shared scripts changed after it (pin and macro parts, scan stitch, final stage) rebuilt the base's 2_1 to 2_3, 4_1 and final databases byte for byte from the same inputs, but A, B and C have not been rebuilt whole with them.
 
 
 RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Two changes after freeze, both in commit 97b21cb, each with its reason:
@@ -63,9 +63,12 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 
 ## Open items and known weaknesses
 
-- ulr_rx-compact is not signed off: no routed database, sign-off run, own checks, power or IR figure exists for it yet. Its placed timing on route estimates (-0.486 ns, 5.8% of the period) is past the 5% guide for starting detailed routing, and only the first-cut arrangement was tried.
+- ulr_rx-compact misses the flop-skew target by 3 ps in the clock-tree check (0.603 ns against 0.6 ns, slow corner, run cp2). The routed ECO's clock buffers put their far load groups later; the latest flop is u_combine/g_capture[4].bank_capture[28] at 2.832 ns and the earliest u_seq/clear_addr[2] at 2.229 ns. The miss stays open (signoff/pending, own row); sign-off's own clock checks pass.
+- ulr_rx-compact has no release: release 1.3 (`make signoff` and `make signoff_compact` in one empty checkout, then both hand-offs, with A, B and C byte for byte) is still to be run. Its figures come from the working checkout, where the derivative's stages ran in several sessions of make.
+- The derivative's routed ECO (flow/compact/eco.tcl) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing.
+- No second macro arrangement of the derivative was tried: the first pass's overflow came from the scan order, which run cp2 changed, and cp2 closed on the first arrangement.
 - The derivative's pin and macro scripts share their first and last parts with the released ones (flow/pins_head.tcl, flow/pins_tail.tcl, flow/macros_head.tcl). Their pin-region steps still have the same shape with other figures (the `duplicates` command lists one such pair), since each places the pins against its own macros. The base's and the derivative's 2_1 to 2_3 databases and reports built with the shared parts were byte for byte those of the scripts before (base against an empty clone of 02be461, derivative against its run of the same day); the whole release rebuild has not yet been run on them.
-- flow/cts.tcl now moves a lone heavy clock gate into an empty half of a sink split; the released layouts never meet the case, but no rebuild of A, B and C has run with this change.
+- flow/cts.tcl moves a lone heavy clock gate into an empty half of a sink split. An empty clone of commit 02be461, which holds that change, rebuilt A, B and C with every final DEF and netlist equal to run r7's; no release run has yet been made with it.
 - The ECO stage's own timing reading uses placement estimates on every net, and the final report's extraction is the first routed reading; sign-off then judges the revision. In run r6a the stage read +1.300 ns on revision B's new flop inputs and +2.113 ns on revision C's before routing, and sign-off found no path of either below the base's +0.12 ns. New loads on start nets are buffered when the start's extracted load or slew is above half the limit, a rule of thumb from one trial (runs/signoff-r6.rst), not a bound.
 - The routed repair (5_3) estimates its own new nets, then reads the previous stage's SPEF, which drops the estimate of every net that the SPEF does not name. The ECO stage no longer does this. In 5_3 the resizer estimates the nets it changes itself, and the stage's extracted checks afterwards passed in runs r5 and r6, but the stage's own "new nets estimated" line reads those nets without wire.
 - The flow's extraction reads setup about 0.19 ns worse and fast-corner hold about 0.06 ns worse than sign-off, since it takes the corners' capacitance 12% above and below the nominal extraction while sign-off extracts once with nominal rules. The routed repair decides on the flow's figures, so it is conservative.
@@ -122,11 +125,11 @@ The flow's stages after detailed routing are the routed repair (5_3, extracted e
 
     make THREADS=8 signoff_compact
 
-builds ulr_rx-compact from revision C's source copy in build/compact (`make compact`), runs `signoff run signoff/ulr_rx_compact.toml` into build/signoff/compact and then the own checks into build/checks/compact. `make compact_place` and `make compact_check` stop after placement, and `make handoff_compact` writes and reads back its views. The derivative's outline, macro and pin places are in flow/compact/; the released stage scripts read them only when FLOW_OVERLAY names flow/compact/settings.tcl, which the released targets leave empty.
+builds ulr_rx-compact from revision C's source copy in build/compact (`make compact`), runs `signoff run signoff/ulr_rx_compact.toml` into build/signoff/compact and then the own checks into build/checks/compact. `make compact_place` and `make compact_check` stop after placement, and `make handoff_compact` writes and reads back its views. Its flow runs the released stages and one more, the routed ECO flow/compact/eco.tcl (5_6_eco) before fill. The derivative's outline, macro and pin places, scan order and ECO are in flow/compact/; the released stage scripts read them only when FLOW_OVERLAY names flow/compact/settings.tcl, which the released targets leave empty.
 
 ## Releases
 
-Release 1.2 is commit c51bf52, signed off by run r7 (runs/signoff-r7.rst): one `make THREADS=8 signoff` in an empty checkout of that commit, then `make handoff` in the same checkout. It holds the layouts of release 1.1 byte for byte, with the LANES = 1 bench, the hand-off read-back and the early models, and the proofs of the combiner and sequencer mutants. The proofs of the ingest and tracking-unit mutants, on the base and on the revisions, landed after it (commits 3ece25c to 415d4a1). The commits after c51bf52 hold proofs with the Makefile's include of their fragment, records and documents only; none changes what `make signoff` or `make handoff` runs.
+Release 1.2 is commit c51bf52, signed off by run r7 (runs/signoff-r7.rst): one `make THREADS=8 signoff` in an empty checkout of that commit, then `make handoff` in the same checkout. It holds the layouts of release 1.1 byte for byte, with the LANES = 1 bench, the hand-off read-back and the early models, and the proofs of the combiner and sequencer mutants. The proofs of the ingest and tracking-unit mutants, on the base and on the revisions, landed after it (commits 3ece25c to 415d4a1). The commits after c51bf52 up to 6e10e6b hold proofs with the Makefile's include of their fragment, records and documents only. From 6e10e6b on, the compact derivative's commits change shared stage scripts (the settings-file hook, the macro and pin scripts' shared parts, flow/cts.tcl, flow/scan_stitch.tcl, flow/final.tcl) in ways meant to leave A, B and C unchanged; the status above says which rebuilds have shown it.
 
 Release 1.1 is commit 605b84a, which adds run r6's records (runs/signoff-r6.rst): the base and revisions B and C of run r6, each signed off, with their GDS, and with the LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode of all three built by `make handoff` (doc/integration.rst). Run r6 ran at commit 3fbc3d9; the commits after it hold only its records and documents. Its figures are the tables above.
 
