@@ -66,6 +66,7 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - ulr_rx-compact misses the flop-skew target by 3 ps in the clock-tree check (0.603 ns against 0.6 ns, slow corner, run cp2). The routed ECO's clock buffers put their far load groups later; the latest flop is u_combine/g_capture[4].bank_capture[28] at 2.832 ns and the earliest u_seq/clear_addr[2] at 2.229 ns. The miss stays open (signoff/pending, own row); sign-off's own clock checks pass.
 - ulr_rx-compact has no release: release 1.3 (`make signoff` and `make signoff_compact` in one empty checkout, then both hand-offs, with A, B and C byte for byte) is still to be run. Its figures come from the working checkout, where the derivative's stages ran in several sessions of make.
 - The derivative's routed ECO (flow/compact/eco.tcl) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing.
+- flow/compact/eco.tcl repeats steps of the released routed stages: its set-up (checkpoint, SPEF, routing layers and incremental route) follows flow/clock_eco.tcl, its pin-name map flow/route_repair.tcl and its locked legalization flow/eco.tcl (the `duplicates` command lists the three pairs). Sharing them would change released stage scripts, which is left for a change that a release rebuild can check.
 - No second macro arrangement of the derivative was tried: the first pass's overflow came from the scan order, which run cp2 changed, and cp2 closed on the first arrangement.
 - The derivative's pin and macro scripts share their first and last parts with the released ones (flow/pins_head.tcl, flow/pins_tail.tcl, flow/macros_head.tcl). Their pin-region steps still have the same shape with other figures (the `duplicates` command lists one such pair), since each places the pins against its own macros. The base's and the derivative's 2_1 to 2_3 databases and reports built with the shared parts were byte for byte those of the scripts before (base against an empty clone of 02be461, derivative against its run of the same day); the whole release rebuild has not yet been run on them.
 - flow/cts.tcl moves a lone heavy clock gate into an empty half of a sink split. An empty clone of commit 02be461, which holds that change, rebuilt A, B and C with every final DEF and netlist equal to run r7's; no release run has yet been made with it.
