@@ -12,7 +12,7 @@ All three revisions are signed off. Run r7, one `make THREADS=8 signoff` in an e
 
 The figures in this README come from run r7 at commit c51bf52 unless a row names another run.
 
-The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) has a signed-off layout from run cp2 (runs/compact-floorplan.rst): `make THREADS=8 signoff_compact` in the working checkout at commit 9f61d72 gave SIGNOFF PASS (29 checks), with the sign-off figures recorded in runs/signoff.csv by that run. Of the own checks on its final database, four-state simulation, scan shift through all 8 chains, the targets check and the scan-chain check pass, and the clock-tree check fails on flop skew: 0.603 ns against 0.6 ns (insertion 2.832 ns against 3.0, every SRAM clock 0.316 to 0.423 ns early). `make handoff_compact` wrote its views and the read-back passed. Its figures: setup slack +0.153 ns and hold slack +0.074 ns worst at sign-off, 41.2 mW on the workload run at the typical corner (the base 42.0 mW), static IR drop 0.11% of VDD and 0.14% of VSS with supplies ideal at every TopMetal1 pin shape (the base 0.11% of each), 44,155 cells without fill and 63.6% of the core with the macros. The first full pass, stitched in the released scan order, overflowed global routing over the macros and was stopped; run cp2 stitches in strips and adds a routed ECO stage for nets routed round the macro columns. Release 1.3, the one release run of A, B, C and the derivative in an empty checkout, has not been made. An empty clone of commit 02be461, which holds the fix in flow/cts.tcl, rebuilt A, B and C with every final DEF and netlist equal to run r7's; the shared scripts changed after it (pin and macro parts, scan stitch, final stage) rebuilt the base's 2_1 to 2_3, 4_1 and final databases byte for byte from the same inputs, but A, B and C have not been rebuilt whole with them.
+The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) has a signed-off layout from run cp2 (runs/compact-floorplan.rst): the sign-off run of `make THREADS=8 signoff_compact`, in the working checkout at commit 9f61d72, gave SIGNOFF PASS (29 checks), with its figures recorded in runs/signoff.csv; the target as a whole exits with an error, because one own check fails. Of the own checks on its final database, four-state simulation, scan shift through all 8 chains, the targets check and the scan-chain check pass, and the clock-tree check fails on flop skew: 0.603 ns against 0.6 ns (insertion 2.832 ns against 3.0, every SRAM clock 0.316 to 0.423 ns early). `make handoff_compact` wrote its views and the read-back passed. Its figures: setup slack +0.153 ns and hold slack +0.074 ns worst at sign-off, 41.2 mW on the workload run at the typical corner (the base 42.0 mW), static IR drop 0.11% of VDD and 0.14% of VSS with supplies ideal at every TopMetal1 pin shape (the base 0.11% of each), 44,155 cells without fill and 63.6% of the core with the macros. The first full pass, stitched in the released scan order, overflowed global routing over the macros and was stopped; run cp2 stitches in strips and adds a routed ECO stage for nets routed round the macro columns. Release 1.3, the one release run of A, B, C and the derivative in an empty checkout, has not been made. An empty clone of commit 02be461, which holds the fix in flow/cts.tcl, rebuilt A, B and C with every final DEF and netlist equal to run r7's; the shared scripts changed after it (pin and macro parts, scan stitch, final stage) rebuilt the base's 2_1 to 2_3, 4_1 and final databases byte for byte from the same inputs, but A, B and C have not been rebuilt whole with them.
 
 
 RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Two changes after freeze, both in commit 97b21cb, each with its reason:
