@@ -110,7 +110,7 @@ The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make ci
 
-runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. Fresh clones passed it with an empty HOME on 4 threads: commit c51bf52 (release 1.2) in 518 s beside the release run, and commit 760e073 in 501 s.
+runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. Fresh clones passed it on 4 threads: commit c51bf52 (release 1.2) in 518 s beside the release run and commit 760e073 in 501 s, both with an empty HOME, and commit 515c6ac, with the derivative's placement, floorplan check and early run, in 1,009 s (`make THREADS=4 ci` in a fresh clone, HOME not emptied).
 
 ## Sign-off and hand-off
 
