@@ -203,6 +203,10 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
      - PASS
      - read
      - [11:0] tracked power of the user of the pass in progress or the last pass, [21:16] that user's number; loaded at every pass start; 0 after rst_n; writes are ignored
+   * - 0x08
+     - CELL
+     - read/write
+     - [3:0] the row of the reference sequence, which is the cell identity modulo 16 with group hopping off (3GPP TS 36.211, clause 10.1.4.1.1); 0 after rst_n; other bits read 0. Each reference update uses the value that stands when the update starts, so the host sets it before enable.
    * - 0x80 + 2u
      - TRACK_LO(u)
      - read/write
@@ -212,7 +216,7 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
      - read/write
      - tracking word bits [63:32]. A read returns the high half of the last snapshot, whichever user it was taken from. A write stores {reg_wdata, staged low half} into word ``u``.
 
-The tracking word is laid out as phase [23:0], frequency [39:24], power [51:40], timing [57:52], first-repetition flag [58], start flag [59] and block position [63:60]. The host loads each user's word before it sets enable. Users 48 to 63 on DEMAP and BLOCK_START are ignored.
+The tracking word is laid out as phase [23:0], frequency [39:24], power [51:40], timing [57:52], first-repetition flag [58], start flag [59] and block position [63:60]. The host loads each user's word before it sets enable. A transmission starts with a block start, which sets the user's slot within the transmission to 0. The repetition count that carries that slot beyond the block is kept inside the block, cleared by rst_n and by a block start, and cannot be read or written. Users 48 to 63 on DEMAP and BLOCK_START are ignored.
 
 When requests meet
 ------------------

@@ -163,7 +163,7 @@ Unit plan
      - sum of the two lanes and the regeneration amplitude
    * - tracking unit
      - u_track
-     - CORDIC, tracking update, slot advance
+     - CORDIC, reference sequence, repetition counts, tracking update, slot advance
    * - repetition combiner
      - u_combine
      - estimate sum, grid writes, block exponent
@@ -214,7 +214,7 @@ Memories
    * - tracking state
      - RM_IHPSG13_1P_64x64_c2_bm_bist
      - u_track_ram
-     - word ``u``: phase [23:0], frequency [39:24], power [51:40], timing [57:52], first-repetition flag [58], start flag [59], block position [63:60]
+     - word ``u``: phase [23:0], frequency [39:24], power [51:40], timing [57:52], first-repetition flag [58], start flag [59], block position [63:60]; each user's 7-bit repetition count is held in flops of u_track
    * - grid
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - u_grid0 to u_grid4

@@ -188,7 +188,7 @@ module ulr_combine #(
   logic [5:0] group_times5;
   logic [2:0] user_bank;
 
-  assign symbol_entry = (res_symbol > 3'd3) ? res_symbol - 3'd1 : res_symbol;
+  assign symbol_entry = (res_symbol > 3'd4) ? res_symbol - 3'd1 : res_symbol;
   assign block_entry  = {1'b0, res_position, 2'b00} + {2'b00, res_position, 1'b0} + {4'd0, symbol_entry};
   // u div 5 is (13 * u) >> 6 for every user number up to 47
   assign user_times13 = {1'b0, res_user, 3'b000} + {2'b00, res_user, 2'b00} + {4'd0, res_user};
@@ -320,7 +320,7 @@ module ulr_combine #(
         result_user      <= res_user;
         result_final     <= res_final;
         result_store     <= (LANES == 1) || !res_final;
-        result_reference <= (res_symbol == 3'd3);
+        result_reference <= (res_symbol == 3'd4);
         result_first     <= res_first;
         result_entry     <= block_entry;
         result_bank      <= user_bank;

@@ -10,6 +10,7 @@ module ulr_regs (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic        enable,
+  output logic [3:0]  cell_row,
   input  logic        init_done,
   input  logic        sym_busy,
   input  logic        sym_done,
@@ -38,6 +39,7 @@ module ulr_regs (
   localparam logic [7:0] ADDR_CYCLES      = 8'h05;
   localparam logic [7:0] ADDR_STRONGEST   = 8'h06;
   localparam logic [7:0] ADDR_PASS        = 8'h07;
+  localparam logic [7:0] ADDR_CELL        = 8'h08;
 
   localparam logic [1:0] HOST_READ  = 2'd0;
   localparam logic [1:0] HOST_WRITE = 2'd1;
@@ -106,6 +108,7 @@ module ulr_regs (
 
   // REGISTER FILE
   logic        enable_write;
+  logic        cell_write;
   logic        demap_write;
   logic        status_clear;
   logic        symbols_clear;
@@ -119,6 +122,7 @@ module ulr_regs (
   logic        overrun_flag;
 
   assign enable_write = plain_write & (addr_q == ADDR_CTRL);
+  assign cell_write = plain_write & (addr_q == ADDR_CELL);
   assign demap_write = plain_write & (addr_q == ADDR_DEMAP) & user_ok & ~demap_busy_q;
   assign status_clear = plain_write & (addr_q == ADDR_STATUS) & wdata_q[1];
   assign symbols_clear = plain_write & (addr_q == ADDR_SYMBOLS);
@@ -160,11 +164,13 @@ module ulr_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable       <= 1'b0;
+      cell_row     <= '0;
       demap_start  <= 1'b0;
       demap_user   <= '0;
       overrun_flag <= 1'b0;
     end else begin
       enable       <= enable_write ? wdata_q[0] : enable;
+      cell_row     <= cell_write ? wdata_q[3:0] : cell_row;
       demap_start  <= demap_write;
       demap_user   <= demap_write ? wdata_q[5:0] : demap_user;
       overrun_flag <= overrun_q | (overrun_flag & ~status_clear);
@@ -208,6 +214,7 @@ module ulr_regs (
       ADDR_CYCLES:    read_value[15:0] = cycles_max;
       ADDR_STRONGEST: read_value[21:0] = {strongest_user, 4'd0, strongest_power};
       ADDR_PASS:      read_value[21:0] = {pass_user, 4'd0, pass_power};
+      ADDR_CELL:      read_value[3:0] = cell_row;
       default:        read_value = (track & track_hi) ? snapshot_hi : 32'd0;
     endcase
   end

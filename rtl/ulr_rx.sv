@@ -53,6 +53,7 @@ module ulr_rx #(
 
   // UNIT CONNECTIONS
   logic        enable;
+  logic [3:0]  cell_row;
   logic        init_done;
   logic        seq_busy;
   logic        sym_valid;
@@ -395,6 +396,7 @@ module ulr_rx #(
     .clk        (clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
+    .cell_row   (cell_row),
     .init_done  (init_done),
     .clear_en   (clear_en),
     .clear_addr (clear_addr),
@@ -557,6 +559,7 @@ module ulr_rx #(
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .enable          (enable),
+    .cell_row        (cell_row),
     .init_done       (init_done),
     .sym_busy        (sym_busy),
     .sym_done        (sym_done),

@@ -250,12 +250,12 @@ module ulr_seq #(
   end
 
   // PASS PREPARATION
-  logic [8:0]  subcarrier;
+  logic [9:0]  subcarrier;       // 2u - 47, the subcarrier in half spacings
   logic [23:0] word_step;
   logic [23:0] symbol_half;
 
-  assign subcarrier  = {3'd0, best_user} - 9'd24;
-  assign word_step   = {subcarrier, 15'd0} + {{8{seq_rdata[39]}}, seq_rdata[39:24]};
+  assign subcarrier  = {3'd0, best_user, 1'b1} - 10'd48;
+  assign word_step   = {subcarrier, 14'd0} + {{8{seq_rdata[39]}}, seq_rdata[39:24]};
   assign symbol_half = (symbol[0] ? next_step : 24'd0) + (symbol[1] ? {next_step[22:0], 1'b0} : 24'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -326,8 +326,9 @@ module ulr_seq #(
           symbol_offset <= {symbol_offset[14:0], 9'd0} + {symbol_offset[19:0], 4'd0};
           prep          <= PrepPhase;
         end
+        // an odd symbol of the transmission is turned by pi/4
         PrepPhase: begin
-          next_phase <= next_phase + symbol_offset;
+          next_phase <= next_phase + symbol_offset + {2'd0, next_position[0] ^ symbol[0], 21'd0};
           prep       <= PrepReady;
         end
 

@@ -3,6 +3,7 @@ module ulr_track (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic [3:0]  cell_row,         // row of the reference sequence
 
   // MEMORY CLEAR
   input  logic        init_done,
@@ -70,7 +71,8 @@ module ulr_track (
   logic        sweep_pending;
   logic [3:0]  slots;            // slots passed for this sweep
   logic [5:0]  user;             // user of the running job
-  logic [15:0] step;             // phase step of the swept user, low half
+  logic [15:0] step;             // frequency offset of the swept user
+  logic [5:0]  nominal;          // subcarrier advance of the swept user, bits 23 to 18
   logic [15:0] advance;          // phase advance of the swept user, bits 23 to 8
   logic [30:0] magnitude;        // |x| + |y| of the estimate, less its sign count
   logic [1:0]  sign_count;
@@ -267,22 +269,124 @@ module ulr_track (
   assign magnitude_sum  = magnitude + {29'd0, sign_count};
   assign est_power      = (magnitude_sum[30:22] != 9'd0) ? 12'd4095 : magnitude_sum[21:10];
 
-  // A slot is 3840 = 15 * 256 samples, so the advance k * 3840 * inc is
-  // 15 * k * inc mod 2^16 placed at bit 8. Only the low 16 bits of inc matter,
-  // and of the subcarrier term (u - 24) * 2^15 that leaves u[0].
-  logic [15:0] sweep_step;
+  // The offset turns over the whole slot of 3840 = 15 * 256 samples, so its
+  // advance k * 3840 * f is 15 * k * f mod 2^16 placed at bit 8. The subcarrier
+  // turns over the seven symbols alone, and 3696 * (2u - 47) * 2^14 mod 2^24 is
+  // 39 * (2u - 47) mod 64 placed at bit 18.
   logic [15:0] sweep_scaled;
+  logic [5:0]  sweep_nominal;
   logic [4:0]  position_sum;
   logic [23:0] phase_addend;
   logic [23:0] phase_sum;
 
-  assign sweep_step   = {user[0], 15'd0} + capture[39:24];
-  assign sweep_scaled = (slots[0] ? step : 16'd0) + (slots[1] ? {step[14:0], 1'b0} : 16'd0) +
-                        (slots[2] ? {step[13:0], 2'd0} : 16'd0) + (slots[3] ? {step[12:0], 3'd0} : 16'd0);
-  assign position_sum = {1'b0, own_word[63:60]} + {1'b0, slots};
+  assign sweep_nominal = 6'(6'd39 * ({user[4:0], 1'b1} + 6'd16));
+  assign sweep_scaled  = (slots[0] ? step : 16'd0) + (slots[1] ? {step[14:0], 1'b0} : 16'd0) +
+                         (slots[2] ? {step[13:0], 2'd0} : 16'd0) + (slots[3] ? {step[12:0], 3'd0} : 16'd0);
+  assign position_sum  = {1'b0, own_word[63:60]} + {1'b0, slots};
+
+  // REPETITION COUNT
+  // The slot within the transmission is 16 * repetition + block position.
+  logic [6:0]  repetition [48];
+  logic [6:0]  user_repetition;
+
+  assign user_repetition = repetition[user];
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 48; index++) begin
+        repetition[index] <= '0;
+      end
+    end else if (job == SweepAdvance) begin
+      if (own_word[59]) begin
+        repetition[user] <= '0;
+      end else if (position_sum[4]) begin
+        repetition[user] <= user_repetition + 7'd1;
+      end
+    end
+  end
+
+  // REFERENCE SEQUENCE
+  // c(n) of the length-31 Gold sequence with c_init = 35 is read from x^(n + 1600)
+  // modulo each generator polynomial, found by square and multiply over the 12
+  // bits of n + 1600. The 12 steps end long before the CORDIC's 32 cycles.
+  function automatic logic [30:0] square_x1(input logic [30:0] value);
+    logic [60:0] product;
+    product = '0;
+    for (int bit_index = 0; bit_index < 31; bit_index++) begin
+      product[2 * bit_index] = value[bit_index];
+    end
+    for (int degree = 60; degree >= 31; degree--) begin
+      if (product[degree]) begin
+        product[degree]      = 1'b0;
+        product[degree - 28] = ~product[degree - 28];
+        product[degree - 31] = ~product[degree - 31];
+      end
+    end
+    return product[30:0];
+  endfunction
+
+  function automatic logic [30:0] square_x2(input logic [30:0] value);
+    logic [60:0] product;
+    product = '0;
+    for (int bit_index = 0; bit_index < 31; bit_index++) begin
+      product[2 * bit_index] = value[bit_index];
+    end
+    for (int degree = 60; degree >= 31; degree--) begin
+      if (product[degree]) begin
+        product[degree]      = 1'b0;
+        product[degree - 28] = ~product[degree - 28];
+        product[degree - 29] = ~product[degree - 29];
+        product[degree - 30] = ~product[degree - 30];
+        product[degree - 31] = ~product[degree - 31];
+      end
+    end
+    return product[30:0];
+  endfunction
+
+  logic [11:0] gold_exponent;
+  logic [3:0]  gold_steps;
+  logic [30:0] gold_x1;
+  logic [30:0] gold_x2;
+  logic [30:0] square1;
+  logic [30:0] square2;
+  logic        reference_sign;
+  logic [23:0] angle_error;
+
+  assign square1 = square_x1(gold_x1);
+  assign square2 = square_x2(gold_x2);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      gold_exponent <= '0;
+      gold_steps    <= '0;
+      gold_x1       <= '0;
+      gold_x2       <= '0;
+    end else if (job == UpdateLoad) begin
+      gold_exponent <= {1'b0, user_repetition, capture[63:60]} + 12'd1600;
+      gold_steps    <= 4'd12;
+      gold_x1       <= 31'd1;
+      gold_x2       <= 31'd1;
+    end else if (gold_steps != 4'd0) begin
+      gold_exponent <= {gold_exponent[10:0], 1'b0};
+      gold_steps    <= gold_steps - 4'd1;
+      if (gold_exponent[11]) begin
+        gold_x1 <= {square1[29:0], 1'b0} ^ (square1[30] ? 31'h0000_0009 : 31'd0);
+        gold_x2 <= {square2[29:0], 1'b0} ^ (square2[30] ? 31'h0000_000f : 31'd0);
+      end else begin
+        gold_x1 <= square1;
+        gold_x2 <= square2;
+      end
+    end
+  end
+
+  // The reference of slot n is (1 + j) / sqrt(2) * (1 - 2c(n)) * w(n mod 16), with
+  // w(i) = (-1)^popcount(cell_row & i). Its angle, pi/4 plus pi for a negative
+  // sign, is taken from the CORDIC's angle in the top three bits.
+  assign reference_sign = gold_x1[0] ^ gold_x2[0] ^ gold_x2[1] ^ gold_x2[5] ^ (^(cell_row & own_word[63:60]));
+  assign angle_error    = {angle[23:21] + (reference_sign ? 3'd3 : 3'd7), angle[20:0]};
 
   // one phase adder for the slot advance and the reference update
-  assign phase_addend = (job == SweepAdvance) ? {advance, 8'd0} : angle;
+  assign phase_addend = (job == SweepAdvance) ? {advance, 8'd0} : angle_error;
   assign phase_sum    = own_word[23:0] + phase_addend;
 
   logic signed [16:0] frequency_sum;
@@ -291,7 +395,7 @@ module ulr_track (
   logic signed [7:0]  timing_sum;
   logic        [5:0]  timing_new;
 
-  assign frequency_sum   = 17'(signed'(own_word[39:24])) + 17'(signed'(angle[23:12]));
+  assign frequency_sum   = 17'(signed'(own_word[39:24])) + 17'(signed'(angle_error[23:12]));
   assign frequency_new   = (frequency_sum > 17'sd32767) ? 16'sh7fff :
                            (frequency_sum < -17'sd32768) ? 16'sh8000 : frequency_sum[15:0];
   assign frequency_round = 17'(signed'(own_word[39:24])) + 17'sd4096;
@@ -305,6 +409,7 @@ module ulr_track (
       slots         <= '0;
       user          <= '0;
       step          <= '0;
+      nominal       <= '0;
       advance       <= '0;
       magnitude     <= '0;
       sign_count    <= '0;
@@ -351,11 +456,12 @@ module ulr_track (
         end
         SweepLoad: begin
           own_word <= capture;
-          step     <= sweep_step;
+          step     <= capture[39:24];
+          nominal  <= 6'(sweep_nominal * {2'd0, slots});
           job      <= SweepStep;
         end
         SweepStep: begin
-          advance <= {sweep_scaled[11:0], 4'd0} - sweep_scaled;
+          advance <= {sweep_scaled[11:0], 4'd0} - sweep_scaled + {nominal, 10'd0};
           job     <= SweepAdvance;
         end
         SweepAdvance: begin
