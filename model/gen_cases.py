@@ -79,6 +79,7 @@ SYMBOLS = 0x04
 CYCLES = 0x05
 STRONGEST = 0x06
 PASS = 0x07
+CELL = 0x08
 
 # READY PATTERNS
 READY_HIGH = 0
@@ -270,6 +271,10 @@ class Case:
         self.write(BLOCK_START, user, plain=False)
         self.model.block_start(user)
 
+    def set_cell(self, cell):
+        self.write(CELL, cell)
+        self.model.write_cell(cell)
+
     # LLR
 
     def ready(self, pattern, param=0):
@@ -355,7 +360,7 @@ class Case:
 # STIMULUS
 
 def users_signal(seed, amplitude_range=(150.0, 1500.0), offset_hz=500.0, noise=30.0, full_scale=False,
-                 amplitudes=None):
+                 amplitudes=None, cell=0):
     rng = np.random.default_rng(seed)
     if amplitudes is None:
         low, high = amplitude_range
@@ -364,22 +369,30 @@ def users_signal(seed, amplitude_range=(150.0, 1500.0), offset_hz=500.0, noise=3
     offsets = rng.uniform(-offset_hz, offset_hz, USERS)
     delay = rng.integers(0, 9, USERS)
     return stimulus.UplinkSignal(amplitudes, phases, offsets, delay, noise=noise, full_scale=full_scale,
-                                 seed=seed + 1)
+                                 cell=cell, seed=seed + 1)
 
 
-def initial_words(signal, slot, seed, position=None, first=None, frequency_error=150, phase_error=1 << 18):
-    """Tracking words near the truth, as the host loads them after acquisition."""
+def initial_words(signal, slot, seed, position=None, first=None, frequency_error=150, phase_error=1 << 18,
+                  positions=None):
+    """Tracking words near the truth, as the host loads them after acquisition.
+
+    Each user's transmission is taken to have started `position` slots before `slot`, so
+    its slot n there equals the loaded block position. `positions` sets chosen users' positions.
+    """
     rng = np.random.default_rng(seed)
+    positions = positions or {}
     words = []
     for user in range(USERS):
         amplitude = signal.amplitudes[user]
         power = min(4095, int(amplitude * 512 * 1.2) >> 10)
         delay = int(signal.delays[user])
         timing = 4 * (delay + 4) + int(rng.integers(0, 4))
+        pos = int(rng.integers(0, 16)) if position is None else position
+        pos = positions.get(user, pos)
+        signal.starts[user] = slot - pos
         phase = (signal.phase_units(user, slot) + int(rng.integers(-phase_error, phase_error + 1))) & 0xFFFFFF
         frequency = int(np.clip(signal.offset_units(user) + int(rng.integers(-frequency_error, frequency_error + 1)),
                                 -32768, 32767))
-        pos = int(rng.integers(0, 16)) if position is None else position
         flag = int(rng.integers(0, 2)) if first is None else first
         words.append(ulr.pack_track(phase=phase, frequency=frequency, power=power, timing=timing,
                                     first=flag, start=0, position=pos))
@@ -415,9 +428,7 @@ def finish(case, demaps=()):
 def case_workload():
     case = Case("workload", chan_phase_ps=11_000, watchdog_us=7_000)
     signal = users_signal(seed=1)
-    words = initial_words(signal, 0, seed=2, position=0, first=1)
-    for user in (5, 17, 33):
-        words[user] = (words[user] & ~(0xF << 60)) | (15 << 60)
+    words = initial_words(signal, 0, seed=2, position=0, first=1, positions={5: 15, 17: 15, 33: 15})
     for user in (8, 40):
         words[user] &= ~(1 << 58)
     start_case(case, words)
@@ -437,11 +448,11 @@ def case_workload():
     first = case.strobes - slots + 1
     counts = [(first + slot) & 15 for slot in range(slots)]
     symbols = [ulr.split_slot(block) for block in blocks]
-    case.process(symbols[0], range(4), slot=counts[0])
+    case.process(symbols[0], range(5), slot=counts[0])
     case.step()
     case.wait_symbols()
     case.check_all_tracks()
-    case.process(symbols[0], range(4, 7), slot=counts[0])
+    case.process(symbols[0], range(5, 7), slot=counts[0])
 
     # words read through the data symbols and the slot advance are whole, before or after it
     watched = (5, 8, 17, 40)
@@ -454,11 +465,11 @@ def case_workload():
         case.check_track_any(user, before[user], case.model.read_track(user))
     case.until(case.processed)
 
-    case.process(symbols[1], range(1, 4), slot=counts[1])
+    case.process(symbols[1], range(1, 5), slot=counts[1])
     case.step()
     case.wait_symbols()
     case.check_all_tracks()
-    case.process(symbols[1], range(4, 7), slot=counts[1])
+    case.process(symbols[1], range(5, 7), slot=counts[1])
 
     finish(case, demaps=range(USERS))
     case.cycles_in_range(figure=True)
@@ -489,10 +500,10 @@ def case_reset():
     # traffic, then rst_n in the updates of the reference symbol, with a demap held
     signal = users_signal(seed=11)
     start_case(case, initial_words(signal, 0, seed=12, position=0, first=1))
-    case.stream(case.add_samples(signal.slot(0)[:2800]), 2800, strobe=True)
-    case.wait_accept(4 * SYMBOL + 250)
+    case.stream(case.add_samples(signal.slot(0)[:3300]), 3300, strobe=True)
+    case.wait_accept(5 * SYMBOL + 250)
     case.step()
-    case.read(SYMBOLS, 3, 0xFFFF)
+    case.read(SYMBOLS, 4, 0xFFFF)
     case.ready(READY_LOW)
     case.write(DEMAP, 9)
     case.llr_valid_wait()
@@ -545,13 +556,13 @@ def case_reset():
     signal = users_signal(seed=15)
     start_case(case, initial_words(signal, 0, seed=16, position=0, first=1))
     block = signal.slot(0)
-    case.stream(case.add_samples(block[:5 * SYMBOL + 20]), 5 * SYMBOL + 20, strobe=True)
+    case.stream(case.add_samples(block[:6 * SYMBOL + 20]), 6 * SYMBOL + 20, strobe=True)
     symbols = ulr.split_slot(block)
-    case.process(symbols, range(4))
+    case.process(symbols, range(5))
     case.step()
     case.wait_symbols()
     case.check_all_tracks()
-    case.process(symbols, [4])
+    case.process(symbols, [5])
     finish(case, demaps=(3, 13, 20, 44))
     return case
 
@@ -583,11 +594,11 @@ def case_chan_reset():
     case.step()
     chan_cut(case, 2, CLK_PS - 40, 150, strobes_inside=1)
 
-    # slot B, two slots later: cut in symbol 4, 30 ps before the fifth edge
+    # slot B, two slots later: cut in symbol 5, 30 ps before the fifth edge
     block = signal.slot(2)
     symbols = ulr.split_slot(block)
-    end = case.stream(case.add_samples(block[:2300]), 2300, strobe=True)
-    case.process(symbols, range(4))
+    end = case.stream(case.add_samples(block[:2830]), 2830, strobe=True)
+    case.process(symbols, range(5))
     case.wait_accept(end)
     case.step()
     chan_cut(case, 4, CLK_PS - 30, 60)
@@ -621,8 +632,8 @@ def case_chan_reset():
     symbols = ulr.split_slot(block)
     case.align(0, 2_700)
     case.op(OP_CHAN_RST, 1)
-    case.stream(case.add_samples(block[:2200]), 2200, place=LATEST, resume=True)
-    case.process(symbols, range(4))
+    case.stream(case.add_samples(block[:2730]), 2730, place=LATEST, resume=True)
+    case.process(symbols, range(5))
     case.step()
     case.wait_symbols()
     case.check_all_tracks()
@@ -655,9 +666,9 @@ def case_iteration():
     data[strong, :3] = (8.0, -8.0, 8.0j)
     block = signal.slot(0, data=data)
     symbols = ulr.split_slot(block)
-    case.stream(case.add_samples(block[:4 * SYMBOL + 40]), 4 * SYMBOL + 40, strobe=True)
+    case.stream(case.add_samples(block[:5 * SYMBOL + 40]), 5 * SYMBOL + 40, strobe=True)
     saturated = set()
-    for index in range(3):
+    for index in range(4):
         case.process(symbols, [index])
         for _, _, amp in case.model.last_passes:
             saturated |= {part for part in amp if part in (32767, -32768)}
@@ -665,10 +676,11 @@ def case_iteration():
 
     # the second iteration must change the strong user's word
     state = [case.model.read_track(u) for u in range(USERS)]
-    case.process(symbols, [3])
+    case.process(symbols, [4])
     d = case.model.last_d[strong]
     e1 = case.model.last_e1[strong]
     alone = ulr.UlrModel()
+    alone.repetitions = list(case.model.repetitions)
     for u in range(USERS):
         alone.write_track(u, state[u])
     alone.update_track(strong, e1)
@@ -714,13 +726,13 @@ def case_saturate():
     start_case(case, words)
     block = signal.slot(0)
     symbols = ulr.split_slot(block)
-    case.stream(case.add_samples(block), 5 * SYMBOL + 40, strobe=True)
+    case.stream(case.add_samples(block), 6 * SYMBOL + 40, strobe=True)
 
     clipped = 0
-    for index in range(5):
+    for index in range(6):
         case.process(symbols, [index])
         clipped += case.model.last_saturations[1]
-        if index == 3:
+        if index == 4:
             case.step()
             case.wait_symbols()
             case.check_all_tracks()
@@ -745,6 +757,11 @@ def case_registers():
     case.read(CTRL, 0x01)
     case.write(CTRL, 0x70)
     case.read(CTRL, 0x00)
+    case.read(CELL, 0)
+    case.write(CELL, 0xFFFFFFFF)
+    case.read(CELL, 0xF)
+    case.write(CELL, 0xA5A5A5A6)
+    case.read(CELL, 0x6)
     case.write(STATUS, 0xFFFFFFFF)
     case.read(STATUS, 0x01)
     case.write(BLOCK_START, 0xFFFFFFC0 | 60, plain=False)
@@ -757,7 +774,7 @@ def case_registers():
         case.read(addr, 0)
 
     # unmapped addresses read 0 and ignore writes
-    unmapped = (0x08, 0x10, 0x20, 0x3F, 0x40, 0x55, 0x7F, 0xE0, 0xE1, 0xF0, 0xFE, 0xFF)
+    unmapped = (0x09, 0x0F, 0x10, 0x20, 0x3F, 0x40, 0x55, 0x7F, 0xE0, 0xE1, 0xF0, 0xFE, 0xFF)
     for addr in unmapped:
         case.write(addr, 0xFFFFFFFF)
         case.read(addr, 0)
@@ -768,8 +785,10 @@ def case_registers():
     case.read(DEMAP, 0)
     case.read(SYMBOLS, 0)
     case.read(CYCLES, 0)
+    case.read(CELL, 0x6)
 
-    signal = users_signal(seed=51)
+    signal = users_signal(seed=51, cell=6)
+    case.model.write_cell(6)
     words = initial_words(signal, 0, seed=52, position=0, first=1)
     for user, word in enumerate(words):
         case.load_track(user, word)
@@ -791,18 +810,18 @@ def case_registers():
     case.enable()
 
     blocks = [signal.slot(0), signal.slot(1)]
-    ends = [case.stream(case.add_samples(blocks[0][:5 * SYMBOL + 20]), 5 * SYMBOL + 20, strobe=True)]
-    ends.append(case.stream(case.add_samples(blocks[1][:4 * SYMBOL + 60]), 4 * SYMBOL + 60, strobe=True))
+    ends = [case.stream(case.add_samples(blocks[0][:6 * SYMBOL + 20]), 6 * SYMBOL + 20, strobe=True)]
+    ends.append(case.stream(case.add_samples(blocks[1][:5 * SYMBOL + 60]), 5 * SYMBOL + 60, strobe=True))
     slot_counts = [case.strobes - 1, case.strobes]
 
     # design review R6: LO early in the reference symbol, HI after it
     symbols = ulr.split_slot(blocks[0])
-    case.process(symbols, range(3), slot=slot_counts[0])
+    case.process(symbols, range(4), slot=slot_counts[0])
     early, late = 33, 4
     before = {u: case.model.read_track(u) for u in (early, late)}
-    case.process(symbols, [3], slot=slot_counts[0])
+    case.process(symbols, [4], slot=slot_counts[0])
     case.step()
-    case.wait_accept(4 * SYMBOL + 1)
+    case.wait_accept(5 * SYMBOL + 1)
     case.wait_clk(20)
     case.read(track_lo(early), before[early] & 0xFFFFFFFF)
     case.wait_symbols()
@@ -820,18 +839,18 @@ def case_registers():
     case.block_start(target)
     case.block_start(target)
     case.check_track(target)
-    case.process(symbols, [4], slot=slot_counts[0])
+    case.process(symbols, [5], slot=slot_counts[0])
 
     # TRACK_HI write racing the update of the same user: the write wins
     symbols = ulr.split_slot(blocks[1])
-    case.process(symbols, range(3), slot=slot_counts[1])
+    case.process(symbols, range(4), slot=slot_counts[1])
     racer = case.model.power_order()[0]
     previous = case.model.read_track(racer)
-    case.process(symbols, [3], slot=slot_counts[1])
+    case.process(symbols, [4], slot=slot_counts[1])
     result = case.model.read_track(racer)
     assert (previous >> 60) == (result >> 60) and previous != result
     case.step()
-    case.wait_accept(ends[0] + 4 * SYMBOL + 1)
+    case.wait_accept(ends[0] + 5 * SYMBOL + 1)
     case.op(OP_TRACK_RACE, 0, racer, case.processed, previous, result)
     case.checks += 1
     case.check_all_tracks()
@@ -890,7 +909,8 @@ def case_registers():
     case.reset_model()
     case.wait_clear()
     case.check_pass_registers()
-    assert (case.model.strongest, case.model.pass_register) == (0, 0)
+    case.read(CELL, 0)
+    assert (case.model.strongest, case.model.pass_register, case.model.cell) == (0, 0, 0)
     return case
 
 
@@ -935,7 +955,7 @@ def case_exponent():
     case.save(SYMBOLS, 1)
     case.op(OP_LLR_CHECK)
     case.checks += 1
-    for index in (1, 2, 4, 5, 6):
+    for index in (1, 2, 3, 5, 6):
         case.step()
         case.wait_symbols(index)
         case.loop()
@@ -946,9 +966,9 @@ def case_exponent():
         case.read(BLOCK_START, 0)
         case.read(DEMAP, watched, 0x3F)
         case.read(STATUS, 0x01, 0x0B)
-        if index > 3:
+        if index > 4:
             for user in strong + ((index * 7) % USERS,):
-                case.check_track(user, tracks[3][user])
+                case.check_track(user, tracks[4][user])
         case.op(OP_LLR_WAIT, b=50_000)
         case.save(SYMBOLS, 1)
         case.op(OP_LLR_CHECK)
@@ -1000,9 +1020,8 @@ def case_demap_rise():
     amplitudes[riser] = 400.0
     amplitudes[other] = 800.0
     signal = users_signal(seed=112, amplitudes=amplitudes)
-    words = initial_words(signal, 0, seed=113, position=0, first=1)
-    words[riser] = (words[riser] & ~(0xF << 60)) | (6 << 60)
-    words[other] = (words[other] & ~(0xF << 60) & ~(1 << 58)) | (15 << 60)
+    words = initial_words(signal, 0, seed=113, position=0, first=1, positions={riser: 6, other: 15})
+    words[other] &= ~(1 << 58)
     start_case(case, words)
 
     # the riser fills entries 36 to 47 (words 18 to 23), the other user 90 to 95 and then 0 to 5
@@ -1029,7 +1048,7 @@ def case_demap_rise():
     unscaled = run.pairs[:42] + case.model.demap(riser)[42:]
     assert [d for d in range(96) if run.pairs[d] != unscaled[d]] == [42, 43, 44]
 
-    # another user of bank 2 held over symbol 4, in which the riser rises again
+    # another user of bank 2 held over symbols 3 and 4, in which the riser rises again
     case.step()
     before = case.model.demap(other)
     rises = [case.model.rises[riser], case.model.rises[other]]
@@ -1093,8 +1112,8 @@ def case_strobe():
 
     block = signal.slot(7)
     symbols = ulr.split_slot(block)
-    case.stream(case.add_samples(block[:4 * SYMBOL + 100]), 4 * SYMBOL + 100, strobe=True, place=MIDDLE)
-    case.process(symbols, range(4))
+    case.stream(case.add_samples(block[:5 * SYMBOL + 100]), 5 * SYMBOL + 100, strobe=True, place=MIDDLE)
+    case.process(symbols, range(5))
     case.step()
     case.wait_symbols()
     case.check_all_tracks()
@@ -1121,12 +1140,10 @@ def case_block():
     amplitudes = np.exp(np.random.default_rng(91).uniform(np.log(150), np.log(1200), USERS))
     amplitudes[7] = 2500.0
     signal = users_signal(seed=92, amplitudes=amplitudes)
-    words = initial_words(signal, 0, seed=93, position=0, first=1)
-    for user, position in ((7, 14), (12, 9), (17, 14), (2, 3)):
-        track = ulr.unpack_track(words[user])
-        track.position = position
-        track.first = 0
-        words[user] = track.pack()
+    restarts = {7: 14, 12: 9, 17: 14, 2: 3}
+    words = initial_words(signal, 0, seed=93, position=0, first=1, positions=restarts)
+    for user in restarts:
+        words[user] &= ~(1 << 58)
     start_case(case, words)
     case.block_start(early)
     case.check_track(early)
@@ -1138,15 +1155,15 @@ def case_block():
     data = qpsk_data(95)
     data[7] *= 0.125
     blocks.append(signal.slot(1, data=data))
-    case.stream(case.add_samples(blocks[0]), 5 * SYMBOL + 20, strobe=True)
+    case.stream(case.add_samples(blocks[0]), 6 * SYMBOL + 20, strobe=True)
     case.stream(case.add_samples(blocks[1]), 3 * SYMBOL + 20, strobe=True)
     counts = [case.strobes - 1, case.strobes]
 
     # BLOCK_START again and again through the reference symbol: every flag must survive the updates
     symbols = ulr.split_slot(blocks[0])
-    case.process(symbols, range(4), slot=counts[0])
+    case.process(symbols, range(5), slot=counts[0])
     case.step()
-    case.wait_accept(3 * SYMBOL + 400)
+    case.wait_accept(4 * SYMBOL + 400)
     case.loop()
     for user in swept:
         case.write(BLOCK_START, user, plain=False)
@@ -1156,7 +1173,7 @@ def case_block():
         case.model.block_start(user)
     case.check_all_tracks()
     exponent = ulr.spare_fields(case.model.grid_word(*ulr.spare_location(7)))[2]
-    case.process(symbols, [4], slot=counts[0])
+    case.process(symbols, [5], slot=counts[0])
 
     symbols = ulr.split_slot(blocks[1])
     case.process(symbols, range(3), slot=counts[1])
@@ -1205,6 +1222,174 @@ def case_overrun():
     return case
 
 
+# NPUSCH FORMAT 1 CASES
+
+NPUSCH_TERMINALS = 12
+NPUSCH_SLOTS = 3
+NPUSCH_OFFSET = 2000  # units of 2^-24 turn per sample
+NPUSCH_NOISE = 20.0
+NPUSCH_TIMING = 32
+
+
+class NpuschPlan:
+    """Twelve terminals on a clean start: subcarriers, their tracking words and three slots of samples.
+
+    starts maps a terminal to None when its word carries the start flag (n = 0 in slot 0),
+    or to the block position loaded without it (n = position in slot 0).
+    """
+
+    def __init__(self, seed, cell, users, offsets, starts):
+        rng = np.random.default_rng(seed)
+        self.cell = cell
+        self.users = list(users)
+        assert len(self.users) == NPUSCH_TERMINALS
+        amplitudes = np.zeros(USERS)
+        offsets_hz = np.zeros(USERS)
+        amplitudes[self.users] = rng.uniform(600.0, 1200.0, NPUSCH_TERMINALS)
+        offsets_hz[self.users] = np.asarray(offsets) * stimulus.HZ_PER_UNIT
+        phases = rng.uniform(0.0, 360.0, USERS)
+        self.signal = stimulus.UplinkSignal(amplitudes, phases, offsets_hz, noise=NPUSCH_NOISE, cell=cell,
+                                            seed=seed + 1)
+        self.words = {}
+        for user in self.users:
+            position = starts.get(user)
+            self.signal.starts[user] = -(position or 0)
+            self.words[user] = ulr.pack_track(phase=self.signal.phase_units(user, 0),
+                                              frequency=self.signal.offset_units(user),
+                                              power=int(0.7 * amplitudes[user]), timing=NPUSCH_TIMING,
+                                              first=1, start=1 if position is None else 0,
+                                              position=position or 0)
+
+        # the guard carries zeros
+        self.blocks = []
+        self.sent = []
+        for slot in range(NPUSCH_SLOTS):
+            block = self.signal.slot(slot)
+            block[SYMBOL * ulr.SYMBOLS_PER_SLOT:] = 0
+            self.blocks.append(block)
+            self.sent.append(self.signal.last_symbols.copy())
+
+    def run(self, model):
+        """Run a model over the three slots; returns the faults that the checks find."""
+        model.write_cell(self.cell)
+        for user, word in self.words.items():
+            model.write_track(user, word)
+        faults = []
+        entries = {user: [] for user in self.users}
+        for slot, block in enumerate(self.blocks):
+            symbols = ulr.split_slot(block)
+            for index in range(ulr.SYMBOLS_PER_SLOT):
+                model.process_symbol(symbols[index], slot, index)
+                if index == 0:
+                    for user in self.users:
+                        entries[user].append(6 * ulr.unpack_track(model.read_track(user)).position)
+
+            # tracked phase within 22.5 degrees of the carrier
+            for user in self.users:
+                error = ulr.wrap(ulr.unpack_track(model.read_track(user)).phase
+                                 - self.signal.phase_units(user, slot), 24)
+                if abs(error) > 1 << 20:
+                    faults.append(f"user {user} slot {slot}: phase {error * 360 / 2 ** 24:.1f} degrees off")
+
+        # every LLR sign is the bit sent
+        for user in self.users:
+            pairs = model.demap(user)
+            for slot in range(NPUSCH_SLOTS):
+                for j, index in enumerate(stimulus.DATA_INDICES):
+                    value = self.sent[slot][user, index]
+                    pair = pairs[entries[user][slot] + j]
+                    if pair[0] * value.real <= 0 or pair[1] * value.imag <= 0:
+                        faults.append(f"user {user} slot {slot} symbol {index}: LLR {pair} for {value:.2f}")
+        return faults
+
+
+def npusch_case(name, plan, chan_phase_ps):
+    case = Case(name, chan_phase_ps=chan_phase_ps, watchdog_us=9_000)
+    faults = plan.run(ulr.UlrModel(case.model.lanes))
+    assert not faults, faults[:5]
+
+    case.wait_clear()
+    case.set_cell(plan.cell)
+    case.read(CELL, plan.cell)
+    for user, word in plan.words.items():
+        case.load_track(user, word)
+    case.enable()
+    for block in plan.blocks:
+        case.stream(case.add_samples(block), SLOT, strobe=True)
+
+    # the terminals' words after each reference symbol
+    for block in plan.blocks:
+        symbols = ulr.split_slot(block)
+        case.process(symbols, range(ulr.REFERENCE_INDEX + 1))
+        case.step()
+        case.wait_symbols()
+        for user in plan.users:
+            case.check_track(user)
+        case.process(symbols, range(ulr.REFERENCE_INDEX + 1, ulr.SYMBOLS_PER_SLOT))
+    finish(case, demaps=plan.users)
+    return case
+
+
+def npusch_offsets(rng, count=NPUSCH_TERMINALS):
+    return [int(value) for value in rng.integers(-NPUSCH_OFFSET, NPUSCH_OFFSET + 1, count)]
+
+
+def plan_reference():
+    rng = np.random.default_rng(201)
+    users = sorted(rng.choice(USERS, NPUSCH_TERMINALS, replace=False))
+    return NpuschPlan(202, 0, users, npusch_offsets(rng), {user: None for user in users})
+
+
+def plan_sequence():
+    # Cell row 11 with positions 0 to 15 gives b = c(n) xor w-sign flips inside most terminals' three slots,
+    # and the positions 14 and 15 wrap, so their n runs on to 16 and 17 through r.
+    rng = np.random.default_rng(211)
+    users = sorted(rng.choice(USERS, NPUSCH_TERMINALS, replace=False))
+    positions = (None, 1, 2, 3, 5, 6, 7, 9, 10, 12, 14, 15)
+    return NpuschPlan(212, 11, users, npusch_offsets(rng), dict(zip(users, positions)))
+
+
+def plan_rotation():
+    # even and odd n side by side, so every symbol index has both parities of l
+    rng = np.random.default_rng(221)
+    users = sorted(rng.choice(USERS, NPUSCH_TERMINALS, replace=False))
+    positions = (None, 1, None, 3, 4, 5, None, 7, 8, 11, 2, 13)
+    return NpuschPlan(222, 3, users, npusch_offsets(rng), dict(zip(users, positions)))
+
+
+def plan_guard():
+    # the band's edges and offsets near the limits, where 144 N(u) and 144 f are largest
+    rng = np.random.default_rng(231)
+    users = (0, 1, 5, 9, 14, 19, 28, 33, 38, 42, 46, 47)
+    offsets = [int(sign * value) for sign, value in zip(rng.choice((-1, 1), NPUSCH_TERMINALS),
+                                                         rng.integers(1800, NPUSCH_OFFSET + 1, NPUSCH_TERMINALS))]
+    return NpuschPlan(232, 9, users, offsets, {user: None for user in users})
+
+
+NPUSCH_PLANS = {
+    "npusch_reference": plan_reference,
+    "npusch_sequence": plan_sequence,
+    "npusch_rotation": plan_rotation,
+    "npusch_guard": plan_guard,
+}
+
+
+def case_npusch_reference():
+    return npusch_case("npusch_reference", plan_reference(), 5_700)
+
+
+def case_npusch_sequence():
+    return npusch_case("npusch_sequence", plan_sequence(), 13_100)
+
+
+def case_npusch_rotation():
+    return npusch_case("npusch_rotation", plan_rotation(), 21_900)
+
+
+def case_npusch_guard():
+    return npusch_case("npusch_guard", plan_guard(), 28_300)
+
+
 BUILDERS = {
     "workload": case_workload,
     "reset": case_reset,
@@ -1218,6 +1403,10 @@ BUILDERS = {
     "strobe": case_strobe,
     "block": case_block,
     "overrun": case_overrun,
+    "npusch_reference": case_npusch_reference,
+    "npusch_sequence": case_npusch_sequence,
+    "npusch_rotation": case_npusch_rotation,
+    "npusch_guard": case_npusch_guard,
 }
 
 

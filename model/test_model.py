@@ -1,3 +1,4 @@
+import contextlib
 import importlib.util
 import math
 import os
@@ -19,6 +20,7 @@ def load(name, filename):
     return module
 
 
+cases = load("gen_cases", "gen_cases.py")
 ulr = load("ulr_model", "ulr_model.py")
 stimulus = load("ulr_signal", "signal.py")
 
@@ -44,6 +46,19 @@ def load_ideal_words(model, signal, slot, users=range(48), phase=None):
         power = int(signal.amplitudes[u] * 512) >> 10
         phi = signal.phase_units(u, slot) if phase is None else phase
         model.write_track(u, ulr.pack_track(phase=phi, frequency=signal.offset_units(u), power=power))
+
+
+@contextlib.contextmanager
+def rule_left_out(module, **names):
+    """Replace model names for the block, as an RTL without one rule would behave."""
+    old = {name: getattr(module, name) for name in names}
+    for name, value in names.items():
+        setattr(module, name, value)
+    try:
+        yield
+    finally:
+        for name, value in old.items():
+            setattr(module, name, value)
 
 
 def lone_user(user, amplitude, phase, offset_hz, **options):
@@ -107,11 +122,13 @@ def test_one_user_estimate():
     for lanes in (1, 2):
         model = ulr.UlrModel(lanes)
         model.write_track(user, ulr.pack_track(phase=0, frequency=signal.offset_units(user), power=500))
-        model.process_symbol(symbols[3], 0, 3)
+        model.process_symbol(symbols[4], 0, 4)
         est = model.last_est[user]
         assert abs(math.hypot(*est) / (512 * amplitude) - 1) < 0.005, est
         reference_phase = degrees(signal.phase_units(user, 0))
-        assert abs(angle_difference(angle_of(est), reference_phase)) < 0.2, est
+        sent = reference_phase + math.degrees(np.angle(signal.last_symbols[user, 4]))
+        assert abs(angle_difference(angle_of(est), sent)) < 0.2, est
+        assert abs(angle_difference(degrees(model.last_phase_error[user]), reference_phase)) < 0.2
         if lanes == 2:
             assert math.hypot(*model.last_d[user]) < 0.002 * 512 * amplitude
 
@@ -133,7 +150,7 @@ def test_one_user_tracking_converges():
     model.write_track(user, ulr.pack_track(phase=start, frequency=0, power=1000))
     errors = []
     for slot in range(40):
-        model.process_symbol(ulr.split_slot(signal.slot(slot))[3], slot & 15, 3)
+        model.process_symbol(ulr.split_slot(signal.slot(slot))[4], slot & 15, 4)
         errors.append(abs(degrees(model.last_phase_error[user])))
     word = ulr.unpack_track(model.read_track(user))
     assert errors[0] > 20
@@ -144,6 +161,183 @@ def test_one_user_tracking_converges():
     assert 490 <= word.power <= 520, word.power
     phase_left = angle_difference(degrees(word.phase), degrees(signal.phase_units(user, 39)))
     assert abs(phase_left) < 1.0, phase_left
+
+
+# REFERENCE SIGNAL
+
+SEQUENCE_35 = (1, 0, 1, 1, 1, 0, 1, 0, 0, 1, 1, 0, 1, 1, 1, 0, 1, 0, 1, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 1, 1, 1)
+
+
+def test_gold_sequence():
+    assert ulr.SEQUENCE[:32] == SEQUENCE_35
+    assert len(ulr.SEQUENCE) == 2048
+
+    # the recurrence of clause 7.2 run bit by bit
+    x1 = [1] + [0] * 30
+    x2 = [(35 >> i) & 1 for i in range(31)]
+    while len(x1) < 1600 + 2048:
+        i = len(x1) - 31
+        x1.append((x1[i + 3] + x1[i]) % 2)
+        x2.append((x2[i + 3] + x2[i + 2] + x2[i + 1] + x2[i]) % 2)
+    direct = tuple((x1[n + 1600] + x2[n + 1600]) % 2 for n in range(2048))
+    assert ulr.SEQUENCE == direct
+    assert stimulus.scrambling(35, 2048) == list(direct)
+    assert ulr.gold_sequence(0x1234, 64) != direct[:64]
+
+
+def test_cover_rows():
+    rows = np.array([[1]])
+    for _ in range(4):
+        rows = np.block([[rows, rows], [rows, -rows]])
+    for cell in range(16):
+        assert [ulr.cover(cell, i) for i in range(16)] == list(rows[cell]), cell
+    assert [ulr.cover(3, i) for i in range(8)] == [1, -1, -1, 1, 1, -1, -1, 1]
+    assert [ulr.cover(0, i) for i in range(16)] == [1] * 16
+    assert ulr.cover(5, 17) == ulr.cover(5, 1)
+
+
+def test_reference_bit_matches_waveform():
+    sequence = stimulus.scrambling(35, 2048)
+    negative = 0
+    for cell in range(16):
+        for n in list(range(40)) + [2047]:
+            value = stimulus.reference_value(n, cell, sequence)
+            b = ulr.reference_bit(cell, n)
+            assert b == (1 if value.real < 0 else 0), (cell, n)
+            assert abs(value - (1 + 1j) / math.sqrt(2) * (1 - 2 * b)) < 1e-12
+            negative += b
+    assert 0 < negative < 16 * 41
+
+
+def noiseless_run(user, offset_units, cell, position, slots, reference_only=True):
+    """A lone noiseless terminal loaded with its true word; the phase errors at every reference symbol."""
+    signal = lone_user(user, 1000, 130.0, offset_units * stimulus.HZ_PER_UNIT, cell=cell,
+                       starts=np.full(48, -position))
+    model = ulr.UlrModel(2)
+    model.write_cell(cell)
+    model.write_track(user, ulr.pack_track(phase=signal.phase_units(user, 0), frequency=signal.offset_units(user),
+                                           power=700, timing=32, position=position, first=1))
+    errors = []
+    for slot in slots:
+        symbols = ulr.split_slot(signal.slot(slot))
+        indices = [ulr.REFERENCE_INDEX] if reference_only else range(7)
+        for index in indices:
+            model.process_symbol(symbols[index], slot & 15, index)
+            if index == ulr.REFERENCE_INDEX:
+                errors.append(model.last_phase_error[user])
+    return errors, model, signal
+
+
+def test_phase_error_removes_reference():
+    # n runs from 10 through the wrap of position into r = 1, where c(n) differs from c(n - 16)
+    limit = 1 << 15
+    for user, offset, cell in ((0, 1900, 0), (47, -1900, 5), (23, 300, 11), (31, -800, 6)):
+        errors, model, _ = noiseless_run(user, offset, cell, 10, range(14))
+        assert max(abs(e) for e in errors) < limit, (user, [degrees(e) for e in errors])
+        assert model.repetitions[user] == 1 and model.transmission_slot(user) == 23
+
+    # the check sees a reference value left in, and a slot number without r
+    errors, _, _ = noiseless_run(47, -1900, 5, 10, range(14))
+    with rule_left_out(ulr, reference_bit=lambda cell, n: 0):
+        wrong, _, _ = noiseless_run(47, -1900, 5, 10, range(1))
+    assert abs(wrong[0]) > 1 << 22
+    with rule_left_out(ulr.UlrModel, transmission_slot=lambda self, user: ulr.unpack_track(self.track[user]).position):
+        wrong, _, _ = noiseless_run(23, 300, 0, 10, range(14))
+    assert max(abs(e) for e in wrong) > 1 << 22
+
+
+def test_rotation():
+    assert [ulr.rotation(position, s) for position, s in ((0, 0), (0, 1), (1, 0), (5, 4), (6, 4), (15, 6))] == \
+        [0, 1 << 21, 1 << 21, 1 << 21, 0, 1 << 21]
+    model = ulr.UlrModel(2)
+    model.write_track(3, ulr.pack_track(phase=1000, frequency=-77, position=5))
+    inc = ulr.phase_step(3, -77)
+    for s in range(7):
+        cosine, sine = model.nco(s)
+        theta = (1000 + 528 * s * inc + (1 << 21) * ((5 + s) % 2)) % TURN
+        assert (cosine[3, 0], sine[3, 0]) == (ulr.cosine(theta >> 14), ulr.sine(theta >> 14)), s
+
+    # every data symbol of a noiseless terminal lands on its QPSK point, for both parities of n
+    for position in (4, 7):
+        _, model, signal = noiseless_run(12, 700, 2, position, [0], reference_only=False)
+        pairs = model.demap(12)
+        sent = signal.last_symbols[12, list(ulr.DATA_INDICES)]
+        for j, value in enumerate(sent):
+            pair = pairs[6 * position + j]
+            assert pair[0] * value.real > 0 and pair[1] * value.imag > 0, (position, j, pair, value)
+            assert min(abs(pair[0]), abs(pair[1])) > 60
+
+        # without the turn, odd symbols sit 45 degrees off and one part of some of them flips
+        with rule_left_out(ulr, rotation=lambda position, index: 0):
+            _, model, _ = noiseless_run(12, 700, 2, position, [0], reference_only=False)
+        pairs = model.demap(12)
+        assert any(min(abs(pairs[6 * position + j][0]), abs(pairs[6 * position + j][1])) < 10 for j in range(6))
+
+
+def test_slot_advance_across_dropped_slot():
+    # slot 2 is never processed, so slot 3's advance has k = 2
+    for user, offset in ((47, 1950), (0, -1950), (30, 1200)):
+        errors, model, signal = noiseless_run(user, offset, 9, 0, (0, 1, 3))
+        assert model.last_advance == 2 and model.last_slot == 3
+        assert max(abs(e) for e in errors) < 1 << 15, [degrees(e) for e in errors]
+        phase = ulr.unpack_track(model.read_track(user)).phase
+        assert abs(ulr.wrap(phase - signal.phase_units(user, 3), 24)) < 1 << 15
+        assert model.transmission_slot(user) == 3
+
+    # the subcarrier's phase run over the guard as well is caught
+    with rule_left_out(ulr, slot_step=lambda user, frequency: ulr.SLOT * (ulr.nominal_step(user) + frequency)):
+        errors, _, _ = noiseless_run(47, 1950, 9, 0, (0, 1, 3))
+    assert abs(errors[1]) > 1 << 20 and abs(errors[2]) > 1 << 20
+
+
+# NPUSCH CASES
+
+RULES_LEFT_OUT = {
+    "npusch_reference": {"REFERENCE_INDEX": 3, "DATA_INDICES": (0, 1, 2, 4, 5, 6)},
+    "npusch_sequence": {"reference_bit": lambda cell, n: 0},
+    "npusch_rotation": {"rotation": lambda position, index: 0},
+    "npusch_guard": {"slot_step": lambda user, frequency: cases.ulr.SLOT * (cases.ulr.nominal_step(user) + frequency)},
+}
+
+
+def test_npusch_cases_follow_the_terminals():
+    for name, make in cases.NPUSCH_PLANS.items():
+        plan = make()
+        for lanes in (1, 2):
+            assert plan.run(cases.ulr.UlrModel(lanes)) == [], (name, lanes)
+
+        # the case fails on a block without its own rule
+        with rule_left_out(cases.ulr, **RULES_LEFT_OUT[name]):
+            faults = plan.run(cases.ulr.UlrModel(2))
+        assert len(faults) > 10, (name, faults)
+
+
+def test_npusch_sequence_flips():
+    plan = cases.plan_sequence()
+    bits = {user: [ulr.reference_bit(plan.cell, slot - int(plan.signal.starts[user])) for slot in range(3)]
+            for user in plan.users}
+    assert {b for row in bits.values() for b in row} == {0, 1}
+    assert sum(len(set(row)) == 2 for row in bits.values()) >= 8, bits
+    assert max(slot - int(plan.signal.starts[user]) for user in plan.users for slot in range(3)) >= 16
+
+    # the cover alone and the sequence alone are each caught
+    for rule in (lambda cell, n: ulr.SEQUENCE[n], lambda cell, n: ulr.parity(cell & n & 15)):
+        with rule_left_out(cases.ulr, reference_bit=rule):
+            assert plan.run(cases.ulr.UlrModel(2))
+
+
+def test_npusch_rotation_parities():
+    plan = cases.plan_rotation()
+    parities = {(-int(plan.signal.starts[user])) % 2 for user in plan.users}
+    assert parities == {0, 1}
+
+
+def test_npusch_guard_band_edges():
+    plan = cases.plan_guard()
+    assert {0, 47} <= set(plan.users)
+    offsets = [plan.signal.offset_units(user) for user in plan.users]
+    assert min(abs(value) for value in offsets) >= 1790 and max(abs(value) for value in offsets) <= 2000
+    assert min(offsets) < 0 < max(offsets)
 
 
 # STRONGEST AND PASS REGISTERS
@@ -157,7 +351,7 @@ def test_strongest_and_pass_registers():
         powers[5] = powers[44] = 3
         for u, power in powers.items():
             model.write_track(u, ulr.pack_track(power=power))
-        model.process_symbol(np.zeros((528, 2), dtype=np.int64), 0, 3)
+        model.process_symbol(np.zeros((528, 2), dtype=np.int64), 0, 4)
 
         # the registers keep the powers of the sort, though the reference symbol updated them all
         assert model.strongest == (11 << 16) | 2000
@@ -186,9 +380,11 @@ def scalar_passes(samples, words, order, index, lanes):
             old_inc = ulr.phase_step(previous, old.frequency)
         sums = []
         for lane in range(lanes):
-            phase = (track.phase + 528 * index * inc + lane * inc) % TURN
+            turn = ulr.ROTATION * ((track.position + index) % 2)
+            phase = (track.phase + 528 * index * inc + turn + lane * inc) % TURN
             if previous is not None:
-                old_phase = (old.phase + 528 * index * old_inc + lane * old_inc) % TURN
+                old_turn = ulr.ROTATION * ((old.position + index) % 2)
+                old_phase = (old.phase + 528 * index * old_inc + old_turn + lane * old_inc) % TURN
             accumulator = [0, 0]
             for n in range(lane, 528, lanes):
                 i, q = bank[n]
@@ -221,7 +417,8 @@ def test_passes_match_lane_model():
                                    noise=300, full_scale=True, seed=21)
     symbol = ulr.split_slot(signal.slot(0))[5]
     words = [ulr.pack_track(phase=int(rng.integers(0, TURN)), frequency=int(rng.integers(-32768, 32768)),
-                            power=int(rng.integers(0, 4096)), timing=int(rng.integers(0, 64)))
+                            power=int(rng.integers(0, 4096)), timing=int(rng.integers(0, 64)),
+                            position=int(rng.integers(0, 16)))
              for _ in range(48)]
     for lanes in (1, 2):
         model = ulr.UlrModel(lanes)
@@ -248,12 +445,12 @@ def crowd(noise, offset_limit, seed):
 
 def test_r1_second_iteration_matches_single():
     signal = crowd(noise=50, offset_limit=100, seed=11)
-    reference = ulr.split_slot(signal.slot(0))[3]
+    reference = ulr.split_slot(signal.slot(0))[4]
     models = {}
     for lanes in (1, 2):
         model = ulr.UlrModel(lanes)
         load_ideal_words(model, signal, 0, phase=0)
-        model.process_symbol(reference, 0, 3)
+        model.process_symbol(reference, 0, 4)
         models[lanes] = model
 
     strong = 17
@@ -273,14 +470,14 @@ def test_r1_second_iteration_matches_single():
     phase_single = degrees(single.last_phase_error[strong])
     phase_double = degrees(double.last_phase_error[strong])
     assert abs(phase_double - phase_single) < 1.0, (phase_single, phase_double)
-    assert abs(phase_double - 40) < 0.5, phase_double
+    assert abs(angle_difference(phase_double, degrees(signal.phase_units(strong, 0)))) < 0.5, phase_double
 
 
 def test_r1_no_noise_second_iteration_near_zero():
     signal = crowd(noise=0, offset_limit=0, seed=12)
     model = ulr.UlrModel(2)
     load_ideal_words(model, signal, 0)
-    model.process_symbol(ulr.split_slot(signal.slot(0))[3], 0, 3)
+    model.process_symbol(ulr.split_slot(signal.slot(0))[4], 0, 4)
     for u in range(48):
         e1 = model.last_e1[u]
         d = model.last_d[u]
@@ -291,22 +488,22 @@ def test_r1_no_noise_second_iteration_near_zero():
 # DESIGN REVIEW R3
 
 def pulse_composite(sign):
-    # Every user but the strongest peaks at sample 200 of symbol 3 while the
+    # Every user but the strongest peaks at sample 200 of symbol 2 while the
     # strongest opposes them, so the composite peak there is 47 - 14 units
     # and removing the strongest user leaves 47 units, beyond full scale.
     strong = 20
-    peak = 3 * 528 + 200
+    peak = 2 * 528 + 200
     amplitudes = np.full(48, 400.0)
     amplitudes[strong] = 14 * 400.0
-    phases = np.array([-360.0 * (u - 24) * peak / 512 for u in range(48)])
+    phases = np.array([-360.0 * (2 * u - 47) * (peak - 16) / 1024 for u in range(48)])
     phases[strong] += 180
-    signal = stimulus.UplinkSignal(amplitudes, phases, np.zeros(48), full_scale=True, pilot=sign)
-    samples = signal.slot(0)
+    signal = stimulus.UplinkSignal(amplitudes, phases, np.zeros(48), full_scale=True)
+    samples = signal.slot(0, data=np.full((48, 6), sign, dtype=complex))
     model = ulr.UlrModel(2)
     model.trace = True
     for u in range(48):
         model.write_track(u, ulr.pack_track(power=4095 if u == strong else 100))
-    model.process_symbol(ulr.split_slot(samples)[3], 0, 3)
+    model.process_symbol(ulr.split_slot(samples)[2], 0, 2)
     return signal, samples, model, strong
 
 
@@ -454,7 +651,8 @@ def test_signal_generator():
     assert not samples[3696:].any()
     for s in range(7):
         symbol = samples[528 * s:528 * (s + 1)]
-        assert np.array_equal(symbol[:16], symbol[512:])
+        # the half subcarrier turns the prefix against the end of the body
+        assert np.array_equal(symbol[:16], -symbol[512:])
         assert np.abs(np.hypot(symbol[:, 0], symbol[:, 1]) - 3000).max() < 1
 
     # a delayed user is found with the window moved by the same amount
@@ -465,8 +663,8 @@ def test_signal_generator():
     assert not samples[:5].any() and samples[5].any()
     model = ulr.UlrModel(2)
     model.write_track(user, ulr.pack_track(phase=signal.phase_units(user, 3), frequency=signal.offset_units(user),
-                                           timing=4 * 5))
-    model.process_symbol(ulr.split_slot(samples)[3], 3, 3)
+                                           timing=4 * 5, position=3))
+    model.process_symbol(ulr.split_slot(samples)[4], 3, 4)
     assert abs(math.hypot(*model.last_est[user]) / (512 * 3000) - 1) < 0.005
     assert abs(degrees(model.last_phase_error[user])) < 0.2
 
@@ -498,10 +696,11 @@ def test_slot_advance():
     assert model.last_advance == 2
     five = ulr.unpack_track(model.read_track(5))
     six = ulr.unpack_track(model.read_track(6))
-    inc = ((5 - 24) * 2 ** 15 - 300) % TURN
-    assert five.phase == (100 + 2 * 3840 * inc) % TURN
+    assert five.phase == (100 + 2 * (3840 * -300 + 3696 * (10 - 47) * 2 ** 14)) % TURN
     assert (five.position, five.first) == (0, 0)
     assert (six.position, six.first) == (2, 1)
+    assert model.repetitions[5:7] == [1, 0]
+    assert (model.transmission_slot(5), model.transmission_slot(6)) == (16, 2)
 
     model.process_symbol(zeros, 9, 2)
     assert model.last_advance is None
@@ -509,6 +708,30 @@ def test_slot_advance():
     model.process_symbol(zeros, 3, 4)
     assert model.last_advance == 10
     assert ulr.unpack_track(model.read_track(5)).position == 10
+    assert model.transmission_slot(5) == 26
+
+
+def test_repetition_count():
+    model = ulr.UlrModel(2)
+    zeros = np.zeros((528, 2), dtype=np.int64)
+    model.write_track(9, ulr.pack_track(position=13))
+    model.process_symbol(zeros, 0, 0)
+    model.process_symbol(zeros, 5, 0)
+    slots = [model.transmission_slot(9)]
+    for _ in range(2100):
+        model.advance_slots(5)
+        slots.append(model.transmission_slot(9))
+    # n runs on by 5 a slot through 128 repetitions and wraps at 2048
+    assert slots[:4] == [18, 23, 28, 33]
+    assert all((b - a) % 2048 == 5 for a, b in zip(slots, slots[1:]))
+    assert max(slots) < 2048 and slots.index(min(slots)) > 0
+
+    # a block start puts n to 0 and the repetition count with it
+    model.block_start(9)
+    model.process_symbol(zeros, 7, 0)
+    assert model.transmission_slot(9) == 0 and model.repetitions[9] == 0
+    model.reset()
+    assert model.repetitions == [0] * 48 and model.cell == 0
 
 
 def test_power_order():
@@ -523,6 +746,8 @@ def test_power_order():
 
 def test_reset_clears_state():
     model = ulr.UlrModel(2)
+    model.write_cell(0x3B)
+    assert model.read_cell() == 0xB
     model.write_track(4, ulr.pack_track(phase=5, power=3))
     model.combine(4, 0, (1 << 20, 5))
     model.process_symbol(np.ones((528, 2), dtype=np.int64), 2, 0)
@@ -530,7 +755,7 @@ def test_reset_clears_state():
     model.reset()
     assert all(model.read_track(u) == 0 for u in range(48))
     assert all(model.grid_word(b, w) == 0 for b in range(5) for w in range(512))
-    assert (model.strongest, model.pass_register, model.rises[4]) == (0, 0, 0)
+    assert (model.strongest, model.pass_register, model.rises[4], model.read_cell()) == (0, 0, 0, 0)
     model.process_symbol(np.zeros((528, 2), dtype=np.int64), 2, 1)
     assert model.last_advance == 0
 

@@ -12,13 +12,19 @@ SYMBOL = PREFIX + BODY
 SYMBOLS_PER_SLOT = 7
 GUARD = 144
 SLOT = SYMBOLS_PER_SLOT * SYMBOL + GUARD
-REFERENCE_INDEX = 3
-DATA_INDICES = (0, 1, 2, 4, 5, 6)
+REFERENCE_INDEX = 4
+DATA_INDICES = (0, 1, 2, 3, 5, 6)
 BLOCK_ENTRIES = 96
 BLOCK_WORDS = BLOCK_ENTRIES // 2
 
 PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
+ROTATION = 1 << 21
+REFERENCE_PHASE = 1 << 21
+
+REPETITIONS = 128
+TRANSMISSION_SLOTS = 16 * REPETITIONS
+SEQUENCE_INIT = 35
 
 GRID_BANKS = 5
 GRID_WORDS = 512
@@ -101,16 +107,55 @@ def cordic_phase(x, y):
     return wrap(z, 24)
 
 
+# REFERENCE SEQUENCE
+
+def gold_sequence(c_init, length):
+    """c(0) to c(length - 1) of the length-31 Gold sequence (3GPP TS 36.211, clause 7.2)."""
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
+    for i in range(1600 + length - 31):
+        x1.append(x1[i + 3] ^ x1[i])
+        x2.append(x2[i + 3] ^ x2[i + 2] ^ x2[i + 1] ^ x2[i])
+    return tuple(x1[n + 1600] ^ x2[n + 1600] for n in range(length))
+
+
+SEQUENCE = gold_sequence(SEQUENCE_INIT, TRANSMISSION_SLOTS)
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def cover(cell, i):
+    """w(i) of row `cell` of the length-16 cover (3GPP TS 36.211, Table 10.1.4.1.1-1)."""
+    return 1 - 2 * parity(cell & i & 15)
+
+
+def reference_bit(cell, slot):
+    """b = c(n) xor popcount(CELL & n mod 16)[0]: 1 where the reference value is negated."""
+    return SEQUENCE[slot % TRANSMISSION_SLOTS] ^ parity(cell & slot & 15)
+
+
 # NCO
 
 def nominal_step(user):
-    """N(u) = (u - 24) * 2^15, the nominal phase step of subcarrier u."""
-    return (user - 24) << 15
+    """N(u) = (2u - 47) * 2^14, the nominal phase step of subcarrier u (signed)."""
+    return (2 * user - 47) << 14
 
 
 def phase_step(user, frequency):
     """inc = (N(u) + f) mod 2^24."""
     return (nominal_step(user) + frequency) & PHASE_MASK
+
+
+def rotation(position, index):
+    """R(s): the pi/4 turn of an odd symbol l = 7n + s, from (position + s) mod 2."""
+    return ROTATION if (position + index) & 1 else 0
+
+
+def slot_step(user, frequency):
+    """Phase of one slot: 3840 f + 3696 N(u), since the subcarrier's own phase skips the guard."""
+    return SLOT * frequency + SYMBOLS_PER_SLOT * SYMBOL * nominal_step(user)
 
 
 def table_index(theta):
@@ -274,10 +319,11 @@ class UlrModel:
     16-bit integers, and tracking and grid words are unsigned 64-bit integers
     laid out as in the specification.
 
-    State: 64 tracking words (users 0 to 47 are used), the grid (5 banks of
-    512 64-bit words, spare words 480 to 489 included), the slot count of
-    the last processed symbol, each user's count of exponent rises (for the
-    demap scale) and the STRONGEST and PASS registers.
+    State: 64 tracking words (users 0 to 47 are used), each user's 7-bit
+    repetition count r, the grid (5 banks of 512 64-bit words, spare words
+    480 to 489 included), the slot count of the last processed symbol, each
+    user's count of exponent rises (for the demap scale) and the CELL,
+    STRONGEST and PASS registers.
 
     Results of the last processed symbol, for tests:
       last_order        list of 48 users, strongest first
@@ -285,7 +331,8 @@ class UlrModel:
       last_saturations  number of samples clipped by the cancellation in each pass
       last_e1, last_d   per-user correlation of the first and second pass (d is None at LANES = 1)
       last_est          per-user estimate sent to the tracking unit or the combiner
-      last_phase_error  per-user CORDIC phase error e (reference symbol only, else None)
+      last_phase_error  per-user phase error e after the reference value is taken out
+                        (reference symbol only, else None)
       last_advance      k of the slot advance run for the symbol, or None
       last_trace        per-pass dicts with the bank after the pass ("bank") and the
                         unsaturated difference ("raw"), both (528, 2), when trace is True
@@ -301,8 +348,10 @@ class UlrModel:
     # RESET AND HOST ACCESS
 
     def reset(self):
-        """rst_n: tracking words, grid and spare words zero, slot history cleared."""
+        """rst_n: tracking words, repetition counts, grid, spare words and CELL zero, slot history cleared."""
         self.track = [0] * TRACK_WORDS
+        self.repetitions = [0] * USERS
+        self.cell = 0
         self.grid = [[0] * GRID_WORDS for _ in range(GRID_BANKS)]
         self.last_slot = None
         self.rises = [0] * USERS
@@ -332,6 +381,17 @@ class UlrModel:
         self._check_user(user)
         return self.track[user]
 
+    def write_cell(self, data):
+        """Host write of CELL; only [3:0] is kept."""
+        self.cell = data & 15
+
+    def read_cell(self):
+        return self.cell
+
+    def transmission_slot(self, user):
+        """n = 16 r + position, the slot of the user's transmission."""
+        return 16 * self.repetitions[user] + Track.unpack(self.track[user]).position
+
     def block_start(self, user):
         """BLOCK_START: set the user's start flag. Users 48 to 63 are ignored."""
         if 0 <= user < USERS:
@@ -349,19 +409,20 @@ class UlrModel:
     # SLOT ADVANCE
 
     def advance_slots(self, k):
-        """Sweep all 48 users for k slots passed: phase, start flag and block position."""
+        """Sweep all 48 users for k slots passed: phase, start flag, block position and repetition."""
         for user in range(USERS):
             track = Track.unpack(self.track[user])
-            inc = phase_step(user, track.frequency)
-            track.phase = (track.phase + k * SLOT * inc) & PHASE_MASK
+            track.phase = (track.phase + k * slot_step(user, track.frequency)) & PHASE_MASK
             if track.start:
                 track.position = 0
                 track.first = 1
                 track.start = 0
+                self.repetitions[user] = 0
             else:
                 position = track.position + k
                 if position >= 16:
                     track.first = 0
+                    self.repetitions[user] = (self.repetitions[user] + 1) % REPETITIONS
                 track.position = position & 15
             self.track[user] = track.pack()
 
@@ -370,7 +431,8 @@ class UlrModel:
     def update_track(self, user, est):
         """Tracking update of one user from its reference-symbol estimate; returns e."""
         x, y = est
-        e = cordic_phase(x, y)
+        b = reference_bit(self.cell, self.transmission_slot(user))
+        e = wrap(cordic_phase(x, y) - REFERENCE_PHASE - (b << 23), 24)
         track = Track.unpack(self.track[user])
         track.phase = (track.phase + e) & PHASE_MASK
         track.frequency = clamp(track.frequency + (e >> 12), -32768, 32767)
@@ -451,7 +513,8 @@ class UlrModel:
         tracks = [Track.unpack(self.track[u]) for u in range(USERS)]
         inc = np.array([phase_step(u, t.frequency) for u, t in enumerate(tracks)], dtype=np.int64)
         phi = np.array([t.phase for t in tracks], dtype=np.int64)
-        start = (phi + SYMBOL * index * inc) & PHASE_MASK
+        turn = np.array([rotation(t.position, index) for t in tracks], dtype=np.int64)
+        start = (phi + SYMBOL * index * inc + turn) & PHASE_MASK
         theta = (start[:, None] + np.arange(SYMBOL, dtype=np.int64)[None, :] * inc[:, None]) & PHASE_MASK
         a = theta >> 14
         return SINE[(a + 256) & 1023], SINE[a]
@@ -478,11 +541,11 @@ class UlrModel:
 
         samples: 528 (I, Q) signed 16-bit pairs (any array-like of shape (528, 2)).
         slot: the 4-bit slot count carried by the buffer.
-        index: symbol number in the slot, 0 to 6 (3 is the reference symbol).
+        index: symbol number in the slot, 0 to 6 (4 is the reference symbol).
 
         Runs the slot advance if the slot count differs from the last processed one
         (k = difference mod 16; k = 0 for the first symbol after reset), the power
-        sort, the passes, then the tracking update (index 3) or the combining.
+        sort, the passes, then the tracking update (index 4) or the combining.
         """
         block = np.asarray(samples, dtype=np.int64).reshape(SYMBOL, 2)
         if block.min() < -32768 or block.max() > 32767:
