@@ -12,10 +12,14 @@ Samples arrive at 1.92 Msps from the channelizer, as 16-bit I and Q.
 
 - A symbol is 528 samples: 16 of cyclic prefix and 512 of body. It lasts 275 us, which is 33,000 core cycles.
 - A slot is seven symbols followed by a 144-sample guard, 3,840 samples or 2 ms in all. frame_strobe marks the start of every slot.
-- Symbol 3 of each slot is the reference symbol. The other six carry data.
+- Symbol 4 of each slot is the reference symbol (3GPP TS 36.211, Table 10.1.4.2-1, 3.75 kHz spacing). Symbols 0, 1, 2, 3, 5 and 6 carry data.
 - A block is 96 data symbols, so it spans 16 slots. The terminal repeats its block, and the grid adds the repetitions.
 
-Subcarrier ``u`` (0 to 47) has the nominal phase step ``N(u) = (u - 24) * 2^15`` per sample, where a full turn is ``2^24``. A 16-bit signed frequency offset, in the same units, is added to it, so the offset covers one subcarrier spacing either way.
+The terminals send NPUSCH format 1 on one subcarrier as 3GPP TS 36.211, clause 10.1 gives it. Subcarrier ``u`` (0 to 47) lies at ``(u - 23.5) * 3.75 kHz``, the half subcarrier of clause 10.1.5 included, so its nominal phase step per sample is ``N(u) = (2u - 47) * 2^14``, where a full turn is ``2^24``. A 16-bit signed frequency offset, in the same units, is added to it, so the offset covers one subcarrier spacing either way. The subcarrier's own phase runs on through the 528 samples of every symbol and stops over the guard, while the offset turns the waveform over all 3,840 samples of the slot.
+
+Symbol ``l = 7n + s`` of a transmission is turned by pi/4 when ``l`` is odd (3GPP TS 36.211, clause 10.1.5). Here ``n`` is the slot of the transmission, ``n = 16 * r + position``, with the block position of the tracking word and a 7-bit repetition count ``r`` that each user keeps in u_track. The host can neither read nor write ``r``. A transmission begins with a block start, at ``n = 0``. Since ``7n + s`` and ``position + s`` have the same parity, the turn follows from the position alone.
+
+The reference symbol carries ``p(n) = (1 + j) / sqrt(2) * (1 - 2c(n)) * w(n mod 16)`` (3GPP TS 36.211, clause 10.1.4.1.1, one subcarrier, group hopping off). ``c`` is the Gold sequence of 3GPP TS 36.211, clause 7.2, with ``c_init = 35``, which starts 1, 0, 1, 1, 1, 0, 1, 0. ``w`` is row CELL of Table 10.1.4.1.1-1, ``w(i) = (-1)^popcount(CELL & i)``, and CELL (register 0x08, [3:0]) holds the cell identity modulo 16.
 
 Normal operation
 ----------------
@@ -41,7 +45,8 @@ NCO
 Each user's tracking word holds its phase ``phi`` at sample 0 of symbol 0 of the current slot, its frequency offset ``f`` and its timing ``t``.
 
 - Phase step: ``inc = (N(u) + f) mod 2^24``.
-- Phase at sample ``n`` of symbol ``s``: ``theta(n) = (phi + 528 * s * inc + n * inc) mod 2^24``.
+- Phase at sample ``i`` of symbol ``s``: ``theta(i) = (phi + 528 * s * inc + R(s) + i * inc) mod 2^24``.
+- ``R(s) = 2^21`` when ``position + s`` is odd, else 0. It takes out the pi/4 turn of odd symbols, and the same ``theta`` serves correlation and regeneration.
 - Table index: ``a = theta[23:14]``, the top 10 bits.
 - Quarter-wave table: ``T[r] = round(2047 * sin(pi * r / 512))`` for ``r`` = 0 to 256, so ``T[256] = 2047``.
 - Sine ``S(a)``, with quadrant ``q = a[9:8]`` and ``r = a[7:0]``: ``T[r]``, ``T[256 - r]``, ``-T[r]``, ``-T[256 - r]`` for ``q`` = 0, 1, 2, 3.
@@ -96,7 +101,7 @@ On the reference symbol, the tracking unit turns ``est = (x, y)`` into a phase e
 
 1. Extend ``x`` and ``y`` to 32 bits. If ``x < 0``, negate both and start from ``z = 2^23``, else from ``z = 0``.
 2. For ``i`` = 0 to 15: if ``y >= 0``, then ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``; else ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``. All updates in one step use the values from before it.
-3. ``e = z mod 2^24``, read as a signed 24-bit number.
+3. ``e = (z - 2^21 - b * 2^23) mod 2^24``, read as a signed 24-bit number. ``b = c(n) xor popcount(CELL & position)[0]`` takes out the reference value, whose phase is pi/4 for ``b = 0`` and pi/4 + pi for ``b = 1``.
 
 ``A[i] = round(atan(2^-i) * 2^24 / (2 * pi))``, which is 2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430, 5215, 2608, 1304, 652, 326, 163 and 81.
 
@@ -114,16 +119,18 @@ Slot advance
 
 The ingest counts frame strobes in a 4-bit slot counter, from the end of the clear after rst_n, whether or not the slot is stored. Each buffer carries the slot count and the symbol number. When the sequencer starts a symbol whose slot count differs from the last one that it processed, the tracking unit first sweeps all 48 users, with ``k`` the number of slots passed (modulo 16, and 0 for the first symbol after rst_n):
 
-- ``phi = (phi + k * 3840 * inc) mod 2^24``, with ``inc`` from the current ``f``.
-- If the start flag is set: position 0, first-repetition flag set, start flag cleared.
-- Otherwise: ``position = (position + k) mod 16``, and the first-repetition flag is cleared when this wraps.
+- ``phi = (phi + k * (3840 * f + 3696 * N(u))) mod 2^24``, with the current ``f``.
+- If the start flag is set: position 0, ``r = 0``, first-repetition flag set, start flag cleared.
+- Otherwise: ``position = (position + k) mod 16``. When this wraps, ``r = (r + 1) mod 128`` and the first-repetition flag is cleared.
+
+rst_n clears every ``r``.
 
 Phase therefore follows elapsed time through slots that were dropped or cut short. A gap of 16 slots or more between processed symbols loses whole multiples of 16 slots, and the host must then reload the tracking words.
 
 Combining
 ~~~~~~~~~
 
-Data symbol ``j`` of the slot (0 to 5, symbols 0, 1, 2, 4, 5, 6) is entry ``d = 6 * position + j`` of the user's block. The entry lives in grid bank ``u mod 5``, word ``48 * (u div 5) + (d >> 1)``, half ``d & 1``. The user's block exponent ``x`` is in the spare word ``480 + (u div 5)`` of the same bank.
+Data symbol ``j`` of the slot (0 to 5, symbols 0, 1, 2, 3, 5, 6, so ``j = s`` below the reference symbol and ``j = s - 1`` above it) is entry ``d = 6 * position + j`` of the user's block. The entry lives in grid bank ``u mod 5``, word ``48 * (u div 5) + (d >> 1)``, half ``d & 1``. The user's block exponent ``x`` is in the spare word ``480 + (u div 5)`` of the same bank.
 
 For each data symbol with estimate ``v``:
 
