@@ -348,13 +348,13 @@ class UlrModel:
     # RESET AND HOST ACCESS
 
     def reset(self):
-        """rst_n: tracking words, repetition counts, grid, spare words and CELL zero, slot history cleared."""
+        """rst_n: tracking words, grid and spare words zero, slot history cleared."""
         self.track = [0] * TRACK_WORDS
-        self.repetitions = [0] * USERS
-        self.cell = 0
         self.grid = [[0] * GRID_WORDS for _ in range(GRID_BANKS)]
         self.last_slot = None
         self.rises = [0] * USERS
+        self.repetitions = [0] * USERS
+        self.cell = 0
         self.strongest = 0
         self.pass_register = 0
         self.last_order = []
