@@ -516,18 +516,20 @@ def npusch_case(name, plan, chan_phase_ps):
     for user, word in plan.words.items():
         case.load_track(user, word)
     case.enable()
+    slots = []
     for block in plan.blocks:
         case.stream(case.add_samples(block), SLOT, strobe=True)
+        slots.append(case.slot_count())
 
     # the terminals' words after each reference symbol
-    for block in plan.blocks:
+    for block, slot in zip(plan.blocks, slots):
         symbols = ulr.split_slot(block)
-        case.process(symbols, range(ulr.REFERENCE_INDEX + 1))
+        case.process(symbols, range(ulr.REFERENCE_INDEX + 1), slot=slot)
         case.step()
         case.wait_symbols()
         for user in plan.users:
             case.check_track(user)
-        case.process(symbols, range(ulr.REFERENCE_INDEX + 1, ulr.SYMBOLS_PER_SLOT))
+        case.process(symbols, range(ulr.REFERENCE_INDEX + 1, ulr.SYMBOLS_PER_SLOT), slot=slot)
     finish(case, demaps=plan.users)
     return case
 
