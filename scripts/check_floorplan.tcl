@@ -50,7 +50,7 @@ set aspect [expr {$width / $height}]
 if {abs($aspect / $core_aspect - 1.0) > 0.01} {
   fail [format "core is %.1f x %.1f um, aspect %.3f instead of %.3f" $width $height $aspect $core_aspect]
 }
-foreach {name found frozen} [list "core width" $core_width $::core_width "core height" $core_height $::core_height \
+foreach {name found frozen} [list "core width" $width $::core_width "core height" $height $::core_height \
     "die width" [um [$die dx]] $::die_width "die height" [um [$die dy]] $::die_height] {
   if {abs($found - $frozen) > 0.005} {
     fail [format "%s %.2f um differs from the %.2f um fixed at RTL freeze" $name $found $frozen]
