@@ -145,7 +145,9 @@ frame_strobe is a one-cycle pulse on clk at the start of every slot. The first s
 Register port
 ~~~~~~~~~~~~~
 
-The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds them until reg_ack, a one-cycle pulse. reg_rdata is valid in the ack cycle, and is 0 outside it and after writes. The block acknowledges an access to a plain register two cycles after it sees reg_req. A tracking-word access waits while the tracking unit has an update of any user in progress and during the clear after rst_n, so its ack can come later. The host must drop reg_req in the cycle after reg_ack, and may raise it again in the cycle after that. reg_ack is low while rst_n is asserted, and a request that is pending when rst_n is asserted is lost.
+The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds them until reg_ack, a one-cycle pulse. reg_rdata is valid in the ack cycle, and is 0 outside it and after writes. The block acknowledges an access to a plain register two cycles after reg_req rises: reg_req first high in cycle c gives reg_ack in cycle c + 2. TRACK_LO writes and TRACK_HI reads use only the staging and snapshot registers, so they are acknowledged like plain registers, also during updates and during the clear, in which TRACK_HI reads 0. A BLOCK_START of users 0 to 47 is a tracking-word access, and a BLOCK_START of users 48 to 63 is acknowledged like a plain register. A tracking-word access waits while the tracking unit has an update of any user in progress and during the clear after rst_n, so its ack can come later. The host must drop reg_req in the cycle after reg_ack, and may raise it again in the cycle after that. reg_ack is low while rst_n is asserted, and a request that is pending when rst_n is asserted is lost.
+
+The wait of a tracking-word access is at most 290 cycles while symbols are processed, which is the slot advance of 48 users at 6 cycles each with one cycle for its start and one for its end, and at most 512 cycles from the first cycle of the clear. The access adds 2 cycles through the register port and 3 cycles for a write, 4 for a read or 6 for a BLOCK_START. reg_ack therefore comes at most 298 cycles after reg_req rises, or 520 cycles after the first cycle of the clear, and a longer wait is a hang. A DEMAP sends its first pair 6 cycles after its reg_ack when the grid is free, and at most 115 cycles after it when the combiner has just taken a result with an exponent rise, which holds the grid for 109 cycles. A DEMAP acknowledged during the clear sends its first pair at most 515 cycles after its reg_ack.
 
 LLR output
 ~~~~~~~~~~
