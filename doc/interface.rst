@@ -176,15 +176,15 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
    * - 0x00
      - CTRL
      - read/write
-     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
+     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
    * - 0x01
      - STATUS
      - read, write 1 to clear [1]
-     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress; other bits read 0
+     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
    * - 0x02
      - DEMAP
      - write
-     - [5:0] user: start a demap of this user; reads return the last user given in [5:0] and demap busy in [8]
+     - [5:0] user: start a demap of this user; reads return the last user given in [5:0] and demap busy in [8], read like STATUS [2]; demap busy is high from the edge after the DEMAP's reg_ack to the edge of the last transfer; a DEMAP whose reg_ack rises before the second edge after the last transfer is ignored, and from that edge on it starts
    * - 0x03
      - BLOCK_START
      - write
@@ -192,7 +192,7 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
    * - 0x04
      - SYMBOLS
      - read, write clears
-     - [15:0] symbols processed; [31:16] symbols dropped by overrun; both stop at 65,535
+     - [15:0] symbols processed, counted when a symbol finishes; [31:16] symbols dropped by overrun; both stop at 65,535
    * - 0x05
      - CYCLES
      - read, write clears
@@ -208,7 +208,7 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
    * - 0x80 + 2u
      - TRACK_LO(u)
      - read/write
-     - user ``u`` (0 to 47), tracking word bits [31:0]. A read takes a snapshot of the whole word and returns its low half. A write stages the low half.
+     - user ``u`` (0 to 47), tracking word bits [31:0]. A read takes a snapshot of the whole word and returns its low half. A write stages the low half in one register that all users share.
    * - 0x81 + 2u
      - TRACK_HI(u)
      - read/write

@@ -5,8 +5,8 @@ diff -ruN base/doc/interface.rst revB/doc/interface.rst
     * - 0x00
       - CTRL
       - read/write
--     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
-+     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
+-     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
++     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
     * - 0x01
       - STATUS
       - read, write 1 to clear [1]

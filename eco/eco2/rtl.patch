@@ -2,13 +2,13 @@ diff -ruN revB/doc/interface.rst revC/doc/interface.rst
 --- revB/doc/interface.rst	2026-12-21 10:09:54.735063774 +0000
 +++ revC/doc/interface.rst	2026-12-21 10:17:29.905686651 +0000
 @@ -177,8 +177,8 @@
-      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
+      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
     * - 0x01
       - STATUS
 -     - read, write 1 to clear [1]
--     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress; other bits read 0
+-     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
 +     - read, write 1 to clear [1] and [3]
-+     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] saturation, sticky (see Saturation flag below); [4] symbol in progress; other bits read 0
++     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] saturation, sticky (see Saturation flag below); [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
     * - 0x02
       - DEMAP
       - write
