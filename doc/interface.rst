@@ -228,12 +228,16 @@ When requests meet
      - the high half comes from the snapshot, so the host sees the word from before the update (design review R6)
    * - TRACK_HI write and a tracking update of the same user
      - never interleaved: the write waits for the update to finish and then replaces the whole word, so the register write wins
+   * - TRACK_HI write while a symbol is processed with that word
+     - each pass uses the word as the sequencer reads it to prepare the pass, which is during the pass before or, for the first pass, after the power read, so at ``LANES = 2`` one symbol can use the old word in iteration 1 and the new word in iteration 2; the host writes a user's word while STATUS [4] reads 0 to avoid that
    * - BLOCK_START and a tracking update or slot advance of the same user
      - the command waits for the update, then sets the start flag in the updated word
    * - BLOCK_START twice for one user before a slot advance
      - one block start
    * - DEMAP while a demap runs
      - acknowledged and ignored; DEMAP reads show the user that is being sent
+   * - DEMAP during the clear after rst_n
+     - acknowledged like a plain register; the demap waits for the clear and sends zeros
    * - DEMAP of a user whose grid the combiner is writing
      - the combiner has priority on the grid, and each word is read whole, before or after any one write; the order is free. A demap during the user's slot may therefore mix two repetitions. The host demaps after the block's last slot.
    * - exponent rise of the user being demapped
