@@ -107,7 +107,7 @@ The word is then updated:
 - ``power = min(4095, (|x| + |y|) >>> 10)`` on the estimate's parts
 - ``t = clamp(t + ((f + 4096) >>> 13), 0, 63)``, with the new ``f``
 
-The timing update follows from the terminal's single oscillator, which sets both its carrier and its sample clock. A residual frequency above about 0.47 kHz therefore moves the window a quarter sample per slot in the same direction.
+The window timing ``t``, in quarter samples, moves with the frequency estimate, one quarter sample per slot for every 0.94 kHz of residual frequency, rounded, so it moves from 0.47 kHz up.
 
 Slot advance
 ~~~~~~~~~~~~
