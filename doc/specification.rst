@@ -409,7 +409,7 @@ The first sample popped from the FIFO after the cycle of frame_strobe is sample 
 Overrun
 ~~~~~~~
 
-If a symbol is complete while the sequencer still holds the other buffer, the ingest cannot hand it over. It drops that symbol, fills the same buffer with the next one, counts the drop and sets the sticky overrun flag. At ``LANES = 2`` a symbol takes at most 30,000 cycles against 33,000, so overrun shows only when the channelizer runs fast or the host stops the clock.
+If a symbol is complete while the sequencer still holds the other buffer, the ingest cannot hand it over. It drops that symbol and fills the same buffer with the next one. The drop is counted and the sticky overrun flag set at one edge, one edge after an idle sequencer would have taken the buffer, which is the sixth clk edge after the chan_clk edge that accepts the symbol's last sample into an empty FIFO. At ``LANES = 2`` a symbol takes at most 30,000 cycles against 33,000, so overrun shows only when the channelizer runs fast or the host stops the clock.
 
 Block start
 ~~~~~~~~~~~
