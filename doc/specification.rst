@@ -347,6 +347,8 @@ Cycle budget
 
 The combiner and the tracking unit work on each user while the lanes run the following passes, so only the last user's writes add to the symbol.
 
+Host tracking-word accesses share the tracking memory with the sequencer and the tracking unit, and CYCLES includes the time they take. A host access is taken only when no sequencer read or tracking job is waiting, and a read or job that arrives during the access waits for its end, 5 cycles at most for a BLOCK_START, 3 for a read and 2 for a write. Four such requests lie on the critical path of a symbol: the start of the slot advance, the first power read, the word read of the first pass and the last tracking update. Host traffic therefore adds at most 20 cycles to a symbol, well within the 30,000 cycles required.
+
 Clocks and resets
 -----------------
 
