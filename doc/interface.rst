@@ -145,7 +145,9 @@ frame_strobe is a one-cycle pulse on clk at the start of every slot. The first s
 Register port
 ~~~~~~~~~~~~~
 
-The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds them until reg_ack, a one-cycle pulse. reg_rdata is valid in the ack cycle, and is 0 outside it and after writes. The block acknowledges an access to a plain register two cycles after it sees reg_req. A tracking-word access waits while the tracking unit has an update of any user in progress and during the clear after rst_n, so its ack can come later. The host must drop reg_req in the cycle after reg_ack, and may raise it again in the cycle after that. reg_ack is low while rst_n is asserted, and a request that is pending when rst_n is asserted is lost.
+The host raises reg_req with reg_we, reg_addr and reg_wdata, and holds them until reg_ack, a one-cycle pulse. reg_rdata is valid in the ack cycle, and is 0 outside it and after writes. The block acknowledges an access to a plain register two cycles after reg_req rises: reg_req first high in cycle c gives reg_ack in cycle c + 2. TRACK_LO writes and TRACK_HI reads use only the staging and snapshot registers, so they are acknowledged like plain registers, also during updates and during the clear, in which TRACK_HI reads 0. A BLOCK_START of users 0 to 47 is a tracking-word access, and a BLOCK_START of users 48 to 63 is acknowledged like a plain register. A tracking-word access waits while the tracking unit has an update of any user in progress and during the clear after rst_n, so its ack can come later. The host must drop reg_req in the cycle after reg_ack, and may raise it again in the cycle after that. reg_ack is low while rst_n is asserted, and a request that is pending when rst_n is asserted is lost.
+
+The wait of a tracking-word access is at most 290 cycles while symbols are processed, which is the slot advance of 48 users at 6 cycles each with one cycle for its start and one for its end, and at most 512 cycles from the first cycle of the clear. The access adds 2 cycles through the register port and 3 cycles for a write, 4 for a read or 6 for a BLOCK_START. reg_ack therefore comes at most 298 cycles after reg_req rises, or 520 cycles after the first cycle of the clear, and a longer wait is a hang. A DEMAP sends its first pair 6 cycles after its reg_ack when the grid is free, and at most 115 cycles after it when the combiner has just taken a result with an exponent rise, which holds the grid for 109 cycles. A DEMAP acknowledged during the clear sends its first pair at most 515 cycles after its reg_ack.
 
 LLR output
 ~~~~~~~~~~
@@ -174,15 +176,15 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
    * - 0x00
      - CTRL
      - read/write
-     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
+     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
    * - 0x01
      - STATUS
      - read, write 1 to clear [1]
-     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress; other bits read 0
+     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
    * - 0x02
      - DEMAP
      - write
-     - [5:0] user: start a demap of this user; reads return the last user given in [5:0] and demap busy in [8]
+     - [5:0] user: start a demap of this user; reads return the last user given in [5:0] and demap busy in [8], read like STATUS [2]; demap busy is high from the edge after the DEMAP's reg_ack to the edge of the last transfer; a DEMAP whose reg_ack rises before the second edge after the last transfer is ignored, and from that edge on it starts
    * - 0x03
      - BLOCK_START
      - write
@@ -190,7 +192,7 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
    * - 0x04
      - SYMBOLS
      - read, write clears
-     - [15:0] symbols processed; [31:16] symbols dropped by overrun; both stop at 65,535
+     - [15:0] symbols processed, counted when a symbol finishes; [31:16] symbols dropped by overrun; both stop at 65,535
    * - 0x05
      - CYCLES
      - read, write clears
@@ -210,7 +212,7 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
    * - 0x80 + 2u
      - TRACK_LO(u)
      - read/write
-     - user ``u`` (0 to 47), tracking word bits [31:0]. A read takes a snapshot of the whole word and returns its low half. A write stages the low half.
+     - user ``u`` (0 to 47), tracking word bits [31:0]. A read takes a snapshot of the whole word and returns its low half. A write stages the low half in one register that all users share.
    * - 0x81 + 2u
      - TRACK_HI(u)
      - read/write
@@ -230,12 +232,16 @@ When requests meet
      - the high half comes from the snapshot, so the host sees the word from before the update (design review R6)
    * - TRACK_HI write and a tracking update of the same user
      - never interleaved: the write waits for the update to finish and then replaces the whole word, so the register write wins
+   * - TRACK_HI write while a symbol is processed with that word
+     - each pass uses the word as the sequencer reads it to prepare the pass, which is during the pass before or, for the first pass, after the power read, so at ``LANES = 2`` one symbol can use the old word in iteration 1 and the new word in iteration 2; the host writes a user's word while STATUS [4] reads 0 to avoid that
    * - BLOCK_START and a tracking update or slot advance of the same user
      - the command waits for the update, then sets the start flag in the updated word
    * - BLOCK_START twice for one user before a slot advance
      - one block start
    * - DEMAP while a demap runs
      - acknowledged and ignored; DEMAP reads show the user that is being sent
+   * - DEMAP during the clear after rst_n
+     - acknowledged like a plain register; the demap waits for the clear and sends zeros
    * - DEMAP of a user whose grid the combiner is writing
      - the combiner has priority on the grid, and each word is read whole, before or after any one write; the order is free. A demap during the user's slot may therefore mix two repetitions. The host demaps after the block's last slot.
    * - exponent rise of the user being demapped

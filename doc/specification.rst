@@ -112,7 +112,7 @@ The word is then updated:
 - ``power = min(4095, (|x| + |y|) >>> 10)`` on the estimate's parts
 - ``t = clamp(t + ((f + 4096) >>> 13), 0, 63)``, with the new ``f``
 
-The timing update follows from the terminal's single oscillator, which sets both its carrier and its sample clock. A residual frequency above about 0.47 kHz therefore moves the window a quarter sample per slot in the same direction.
+The window timing ``t``, in quarter samples, moves with the frequency estimate, one quarter sample per slot for every 0.94 kHz of residual frequency, rounded, so it moves from 0.47 kHz up.
 
 Slot advance
 ~~~~~~~~~~~~
@@ -354,6 +354,8 @@ Cycle budget
 
 The combiner and the tracking unit work on each user while the lanes run the following passes, so only the last user's writes add to the symbol.
 
+Host tracking-word accesses share the tracking memory with the sequencer and the tracking unit, and CYCLES includes the time they take. A host access is taken only when no sequencer read or tracking job is waiting, and a read or job that arrives during the access waits for its end, 5 cycles at most for a BLOCK_START, 3 for a read and 2 for a write. Four such requests lie on the critical path of a symbol: the start of the slot advance, the first power read, the word read of the first pass and the last tracking update. Host traffic therefore adds at most 20 cycles to a symbol, well within the 30,000 cycles required.
+
 Clocks and resets
 -----------------
 
@@ -416,7 +418,7 @@ The first sample popped from the FIFO after the cycle of frame_strobe is sample 
 Overrun
 ~~~~~~~
 
-If a symbol is complete while the sequencer still holds the other buffer, the ingest cannot hand it over. It drops that symbol, fills the same buffer with the next one, counts the drop and sets the sticky overrun flag. At ``LANES = 2`` a symbol takes at most 30,000 cycles against 33,000, so overrun shows only when the channelizer runs fast or the host stops the clock.
+If a symbol is complete while the sequencer still holds the other buffer, the ingest cannot hand it over. It drops that symbol and fills the same buffer with the next one. The drop is counted and the sticky overrun flag set at one edge, one edge after an idle sequencer would have taken the buffer, which is the sixth clk edge after the chan_clk edge that accepts the symbol's last sample into an empty FIFO. At ``LANES = 2`` a symbol takes at most 30,000 cycles against 33,000, so overrun shows only when the channelizer runs fast or the host stops the clock.
 
 Block start
 ~~~~~~~~~~~
