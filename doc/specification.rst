@@ -107,10 +107,12 @@ On the reference symbol, the tracking unit turns ``est = (x, y)`` into a phase e
 
 The word is then updated:
 
-- ``phi = (phi + e) mod 2^24``
+- ``phi = (phi + e - 2376 * (e >>> 12)) mod 2^24``
 - ``f = clamp(f + (e >>> 12), -32768, 32767)``
 - ``power = min(4095, (|x| + |y|) >>> 10)`` on the estimate's parts
 - ``t = clamp(t + ((f + 4096) >>> 13), 0, 63)``, with the new ``f``
+
+``phi`` is the phase at the start of the slot, but ``e`` is measured at the centre of the reference window, 2,376 samples later at timing 32 (4 * 528 + 8 + 256). The phase update therefore takes back what the frequency change turns over those samples. Without that term the loop has a pole outside the unit circle once the window's centre lies more than 2,176 samples after the slot start, and a terminal loaded with its true word slips after some 30 slots.
 
 The window timing ``t``, in quarter samples, moves with the frequency estimate, one quarter sample per slot for every 0.94 kHz of residual frequency, rounded, so it moves from 0.47 kHz up.
 

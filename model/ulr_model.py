@@ -21,6 +21,8 @@ PHASE_BITS = 24
 PHASE_MASK = (1 << PHASE_BITS) - 1
 ROTATION = 1 << 21
 REFERENCE_PHASE = 1 << 21
+# centre of the reference window at timing 32: 4 * 528 + 8 + 256 samples after the slot start
+REFERENCE_CENTRE = 2376
 
 REPETITIONS = 128
 TRANSMISSION_SLOTS = 16 * REPETITIONS
@@ -434,7 +436,7 @@ class UlrModel:
         b = reference_bit(self.cell, self.transmission_slot(user))
         e = wrap(cordic_phase(x, y) - REFERENCE_PHASE - (b << 23), 24)
         track = Track.unpack(self.track[user])
-        track.phase = (track.phase + e) & PHASE_MASK
+        track.phase = (track.phase + e - REFERENCE_CENTRE * (e >> 12)) & PHASE_MASK
         track.frequency = clamp(track.frequency + (e >> 12), -32768, 32767)
         track.power = min(4095, (abs(x) + abs(y)) >> 10)
         track.timing = clamp(track.timing + ((track.frequency + 4096) >> 13), 0, 63)

@@ -73,7 +73,7 @@ module ulr_track (
   logic [5:0]  user;             // user of the running job
   logic [15:0] step;             // frequency offset of the swept user
   logic [5:0]  nominal;          // subcarrier advance of the swept user, bits 23 to 18
-  logic [15:0] advance;          // phase advance of the swept user, bits 23 to 8
+  logic [23:0] advance;          // phase advance of the swept user, or the update's phase step
   logic [30:0] magnitude;        // |x| + |y| of the estimate, less its sign count
   logic [1:0]  sign_count;
 
@@ -385,8 +385,18 @@ module ulr_track (
   assign reference_sign = gold_x1[0] ^ gold_x2[0] ^ gold_x2[1] ^ gold_x2[5] ^ (^(cell_row & own_word[63:60]));
   assign angle_error    = {angle[23:21] + (reference_sign ? 3'd3 : 3'd7), angle[20:0]};
 
+  // The phase is kept at the start of the slot while the error is measured at the
+  // reference window's centre, 2376 samples later at timing 32. The frequency change
+  // is therefore taken back over those samples, or the loop would be unstable.
+  logic [23:0] frequency_step;
+  logic [23:0] phase_step;
+
+  assign frequency_step = 24'(signed'(angle_error[23:12]));
+  assign phase_step     = angle_error - ({frequency_step[12:0], 11'd0} + {frequency_step[15:0], 8'd0} +
+                                         {frequency_step[17:0], 6'd0} + {frequency_step[20:0], 3'd0});
+
   // one phase adder for the slot advance and the reference update
-  assign phase_addend = (job == SweepAdvance) ? {advance, 8'd0} : angle_error;
+  assign phase_addend = advance;
   assign phase_sum    = own_word[23:0] + phase_addend;
 
   logic signed [16:0] frequency_sum;
@@ -461,7 +471,7 @@ module ulr_track (
           job      <= SweepStep;
         end
         SweepStep: begin
-          advance <= {sweep_scaled[11:0], 4'd0} - sweep_scaled + {nominal, 10'd0};
+          advance <= {{sweep_scaled[11:0], 4'd0} - sweep_scaled + {nominal, 10'd0}, 8'd0};
           job     <= SweepAdvance;
         end
         SweepAdvance: begin
@@ -506,12 +516,13 @@ module ulr_track (
         end
         UpdateAngle: begin
           if (cordic_done) begin
-            own_word[23:0]  <= phase_sum;
             own_word[39:24] <= frequency_new;
+            advance         <= phase_step;
             job             <= UpdateTiming;
           end
         end
         UpdateTiming: begin
+          own_word[23:0]  <= phase_sum;
           own_word[57:52] <= timing_new;
           own_en          <= 1'b1;
           own_we          <= 1'b1;
