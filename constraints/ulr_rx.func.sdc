@@ -72,9 +72,10 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n chan_rst_n}]
 set_false_path -hold -from [get_ports {rst_n chan_rst_n}]
 
 # CROSSINGS
-# The FIFO's Gray pointers and its qualified data words cross between clk and
-# chan_clk through synchronizers. One clk period bounds their skew in both directions,
-# less than the two synchronizer stages take, and hold does not apply across.
+# The FIFO's Gray pointers, its clear handshake (clear_done and rd_cleared) and its
+# qualified data words cross between clk and chan_clk through synchronizers. One clk
+# period bounds their skew in both directions, less than the two synchronizer stages
+# take, and hold does not apply across.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks chan_clk] -to [get_clocks clk]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks chan_clk]
 set_false_path -hold -from [get_clocks chan_clk] -to [get_clocks clk]

@@ -135,7 +135,7 @@ Every input is driven by sg13g2_buf_4 and every output sees 20 fF. The clock por
 Sample input
 ~~~~~~~~~~~~
 
-A sample {smp_i, smp_q} is accepted on a rising chan_clk edge with smp_valid and smp_ready both high. smp_ready is low while either reset is active and while the FIFO is full. After the release of chan_rst_n, or of rst_n when that is released later, smp_ready rises with the fifth rising chan_clk edge, counting the first edge after the release as the first. A sample offered from the release on is therefore accepted on the sixth edge. The release passes the two-stage reset synchronizer on chan_clk, and the FIFO's write side opens only after its read side on clk has seen the release. The channelizer sends 1.92 Msps, one sample every 16 chan_clk cycles on average. A sample that enters the FIFO is popped on clk within 5 clk cycles when the FIFO was empty.
+A sample {smp_i, smp_q} is accepted on a rising chan_clk edge with smp_valid and smp_ready both high. smp_ready is low while either reset is active and while the FIFO is full. After the release of chan_rst_n, or of rst_n when that is released later, smp_ready rises with the eighth rising chan_clk edge while clk runs, counting the first edge after the release as the first. A sample offered from the release on is therefore accepted on the ninth edge. The release passes the two-stage reset synchronizer on chan_clk (edges 1 and 2). The FIFO's write side then sees that its read side on clk has taken the clear (edges 3 and 4), ends its request for the clear (edge 5), sees the read side leave the clear (edges 6 and 7) and opens. The count holds because the read side answers within three clk cycles, less than one chan_clk period. While clk is stopped the read side cannot take the clear, so smp_ready stays low until clk runs again. The channelizer sends 1.92 Msps, one sample every 16 chan_clk cycles on average. A sample that enters the FIFO is popped on clk within 5 clk cycles when the FIFO was empty.
 
 frame_strobe
 ~~~~~~~~~~~~

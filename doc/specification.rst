@@ -381,7 +381,7 @@ Clocks and resets
 
 - The modes are func (scan_mode = 0, scan_en = 0) and shift (scan_mode = 1, scan_en = 1). The tester drives both clock ports in shift mode.
 - rst_n and chan_rst_n are asserted asynchronously and released through two-stage synchronizers. scan_mode bypasses the synchronizers.
-- The only crossings are the FIFO (Gray pointers through synchronizers, data words qualified by them) and the resets.
+- The only crossings are the FIFO (Gray pointers and the clear handshake through synchronizers, data words qualified by the pointers) and the resets.
 
 Clock gates are sg13g2_slgcp_1 behind a wrapper, with the test enable on scan_en. Each lane, the FIFO storage, the capture flops of each bank, the tracking unit, the combiner, the demapper and the register file have their own gates. Full scan uses 8 chains. Chains 0 to 6 hold the clk flops and chain 7 the chan_clk flops, and no chain ends on a synchronizer's first stage.
 
@@ -391,7 +391,7 @@ Reset of one domain
 No port accepts a transfer while the logic behind it is in reset.
 
 - rst_n resets all clk logic, and the FIFO's write side through the chan_clk reset synchronizer. smp_ready, reg_ack and llr_valid are low while it is asserted. After release, the sequencer clears the tracking memory and the grid (512 cycles). Register accesses are acknowledged during the clear, but tracking-word accesses wait until it ends, and the ingest stores nothing until then.
-- chan_rst_n resets the FIFO's write side at once. Its active level is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. smp_ready is low from the assertion until both sides have left reset.
+- chan_rst_n resets the FIFO's write side at once, which then requests a clear of the read side. The request is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. The request stands until the write side has seen the clear taken on clk, also when clk is stopped, and the write side opens after it has seen the clear end. smp_ready is low from the assertion until both sides have left reset.
 - After chan_rst_n the ingest stores nothing until the next frame_strobe. Symbols completed before the reset are processed normally, and their tracking updates and grid writes stay. The cut symbol and the rest of the slot are lost. The slot counter keeps counting strobes on clk, so the next slot advance moves phase and block position by the elapsed time.
 
 Special cases

@@ -17,7 +17,8 @@ module ulr_async_fifo (
   logic [3:0] wr_bin;
   logic [3:0] wr_gray;
   logic [3:0] rd_gray_seen;     // read pointer on chan_clk
-  logic       rd_run_seen;      // read side out of its clear, on chan_clk
+  logic       rd_cleared_seen;  // read side in its clear, on chan_clk
+  logic       clear_done;       // read side's clear seen since the reset
   logic       push;
   logic [3:0] wr_bin_next;
   logic [3:0] wr_gray_next;
@@ -28,15 +29,20 @@ module ulr_async_fifo (
   assign wr_gray_next = wr_bin_next ^ {1'b0, wr_bin_next[3:1]};
   assign full_next = (wr_gray_next == {~rd_gray_seen[3:2], rd_gray_seen[1:0]});
 
+  // The write side opens only once it has seen the read side enter its clear and leave
+  // it, so a reset while clk is stopped keeps it closed until clk runs. Waiting for the
+  // end of the clear also keeps a clear still held from an earlier reset from opening it.
   always_ff @(posedge chan_clk or negedge chan_rst_n) begin
     if (!chan_rst_n) begin
-      wr_bin   <= '0;
-      wr_gray  <= '0;
-      wr_ready <= 1'b0;
+      wr_bin     <= '0;
+      wr_gray    <= '0;
+      wr_ready   <= 1'b0;
+      clear_done <= 1'b0;
     end else begin
-      wr_bin   <= wr_bin_next;
-      wr_gray  <= wr_gray_next;
-      wr_ready <= rd_run_seen & ~full_next;
+      wr_bin     <= wr_bin_next;
+      wr_gray    <= wr_gray_next;
+      wr_ready   <= clear_done & ~rd_cleared_seen & ~full_next;
+      clear_done <= clear_done | rd_cleared_seen;
     end
   end
 
@@ -64,7 +70,8 @@ module ulr_async_fifo (
   // CROSSINGS
   logic [3:0] wr_gray_seen;     // write pointer on clk
   logic [3:0] rd_gray;
-  logic       chan_run;         // chan_rst_n released, on clk
+  logic       chan_run;         // clear_done on clk
+  logic       rd_cleared;       // read side took its clear at the last clk edge
 
   for (genvar b = 0; b < 4; b++) begin : g_pointer_sync
     ulr_sync u_wr_sync (
@@ -82,20 +89,20 @@ module ulr_async_fifo (
     );
   end
 
-  // The chan side reset only reaches clk as a synchronized level, so the
-  // read side never sees an asynchronous edge from it.
+  // Clear handshake. The chan reset clears clear_done at once, and clk sees it only
+  // through this synchronizer, so the read side never gets an asynchronous edge from it.
   ulr_sync u_chan_run_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (chan_rst_n),
+    .d     (clear_done),
     .q     (chan_run)
   );
 
-  ulr_sync u_rd_run_sync (
+  ulr_sync u_rd_cleared_sync (
     .clk   (chan_clk),
     .rst_n (chan_rst_n),
-    .d     (chan_run),
-    .q     (rd_run_seen)
+    .d     (rd_cleared),
+    .q     (rd_cleared_seen)
   );
 
   // READ SIDE
@@ -117,6 +124,14 @@ module ulr_async_fifo (
     end else if (rd_pop) begin
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ {1'b0, rd_bin_next[3:1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_cleared <= 1'b0;
+    end else begin
+      rd_cleared <= ~chan_run;
     end
   end
 

@@ -65,8 +65,8 @@ reason = "Gray pointers of the sample FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_chan_rst_sync.stage2", "u_ingest.u_fifo.chan_run"]
-reason = "the chan_clk reset level enters clk as a synchronous clear of the read side, and the read side's release returns to chan_clk before smp_ready rises"
+from = ["u_ingest.u_fifo.clear_done", "u_ingest.u_fifo.rd_cleared"]
+reason = "clear handshake of the sample FIFO: clear_done, low from the chan_clk reset, enters clk as a synchronous clear of the read side, and the read side's rd_cleared returns to chan_clk, where the write side opens only after seeing it rise and fall"
 
 [[crossing]]
 scheme = "qualified"

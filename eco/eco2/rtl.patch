@@ -69,7 +69,7 @@ diff -ruN revB/doc/specification.rst revC/doc/specification.rst
 @@ -383,6 +383,7 @@
  
  - rst_n resets all clk logic, and the FIFO's write side through the chan_clk reset synchronizer. smp_ready, reg_ack and llr_valid are low while it is asserted. After release, the sequencer clears the tracking memory and the grid (512 cycles). Register accesses are acknowledged during the clear, but tracking-word accesses wait until it ends, and the ingest stores nothing until then.
- - chan_rst_n resets the FIFO's write side at once. Its active level is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. smp_ready is low from the assertion until both sides have left reset.
+ - chan_rst_n resets the FIFO's write side at once, which then requests a clear of the read side. The request is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. The request stands until the write side has seen the clear taken on clk, also when clk is stopped, and the write side opens after it has seen the clear end. smp_ready is low from the assertion until both sides have left reset.
 +- The saturation flag is on clk and keeps its value through chan_rst_n. Samples left in the FIFO are discarded without a check.
  - After chan_rst_n the ingest stores nothing until the next frame_strobe. Symbols completed before the reset are processed normally, and their tracking updates and grid writes stay. The cut symbol and the rest of the slot are lost. The slot counter keeps counting strobes on clk, so the next slot advance moves phase and block position by the elapsed time.
  
