@@ -1,18 +1,17 @@
-diff -ruN base/doc/interface.rst revB/doc/interface.rst
---- base/doc/interface.rst	2026-12-21 10:08:51.273693479 +0000
-+++ revB/doc/interface.rst	2026-12-21 10:09:54.735063774 +0000
-@@ -174,7 +174,7 @@
+diff -ruN -x __pycache__ base/doc/interface.rst revB/doc/interface.rst
+--- base/doc/interface.rst	2026-12-23 12:51:34.421099684 +0000
++++ revB/doc/interface.rst	2026-12-23 12:51:34.543134590 +0000
+@@ -176,6 +176,7 @@
     * - 0x00
       - CTRL
       - read/write
--     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
-+     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
++     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
+      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
     * - 0x01
       - STATUS
-      - read, write 1 to clear [1]
-@@ -214,6 +214,11 @@
+@@ -220,6 +221,11 @@
  
- The tracking word is laid out as phase [23:0], frequency [39:24], power [51:40], timing [57:52], first-repetition flag [58], start flag [59] and block position [63:60]. The host loads each user's word before it sets enable. Users 48 to 63 on DEMAP and BLOCK_START are ignored.
+ The tracking word is laid out as phase [23:0], frequency [39:24], power [51:40], timing [57:52], first-repetition flag [58], start flag [59] and block position [63:60]. The host loads each user's word before it sets enable. A transmission starts with a block start, which sets the user's slot within the transmission to 0. The repetition count that carries that slot beyond the block is kept inside the block, cleared by rst_n and by a block start, and cannot be read or written. Users 48 to 63 on DEMAP and BLOCK_START are ignored.
  
 +Cancellation gate
 +~~~~~~~~~~~~~~~~~
@@ -22,7 +21,7 @@ diff -ruN base/doc/interface.rst revB/doc/interface.rst
  When requests meet
  ------------------
  
-@@ -244,6 +249,8 @@
+@@ -254,6 +260,8 @@
       - the sample belongs to the old slot
     * - a symbol complete while the sequencer is late
       - the symbol is dropped, the overrun flag is set and the drop counted; the buffer is refilled with the next symbol
@@ -31,10 +30,10 @@ diff -ruN base/doc/interface.rst revB/doc/interface.rst
     * - llr_ready low for any time
       - the demapper holds the pair; the grid and processing go on
     * - chan_rst_n in mid-slot
-diff -ruN base/doc/specification.rst revB/doc/specification.rst
---- base/doc/specification.rst	2026-12-21 10:08:51.274375008 +0000
-+++ revB/doc/specification.rst	2026-12-21 10:09:50.468920139 +0000
-@@ -66,6 +66,7 @@
+diff -ruN -x __pycache__ base/doc/specification.rst revB/doc/specification.rst
+--- base/doc/specification.rst	2026-12-23 12:51:34.421372355 +0000
++++ revB/doc/specification.rst	2026-12-23 12:51:34.559134589 +0000
+@@ -71,6 +71,7 @@
  
  - Amplitude from a correlation ``c``: ``amp = sat16((c + 256) >>> 9)``, for each part.
  - The first pass of a symbol has no previous user, so its amplitude is forced to zero.
@@ -42,7 +41,7 @@ diff -ruN base/doc/specification.rst revB/doc/specification.rst
  - Regenerated sample, using the previous pass's user and its own ``(c, s)`` at sample ``n``: ``rr = (ar * c - ai * s + 1024) >>> 11`` and ``ri = (ar * s + ai * c + 1024) >>> 11``.
  - Cancelled sample: ``x' = sat16(x - r)`` for each part (design review R3). It replaces ``x`` in the bank.
  
-@@ -80,7 +81,9 @@
+@@ -85,7 +86,9 @@
  - Change ``d``: the correlation of the user's second pass.
  - Estimate: ``est = e1 + d``, 30 bits.
  
@@ -53,7 +52,7 @@ diff -ruN base/doc/specification.rst revB/doc/specification.rst
  
  Power order
  ~~~~~~~~~~~
-@@ -279,7 +282,13 @@
+@@ -306,7 +309,13 @@
       - ``corr_valid``, ``corr_re[27:0]``, ``corr_im[27:0]``
     * - u_seq
       - u_lane_sum
@@ -68,7 +67,7 @@ diff -ruN base/doc/specification.rst revB/doc/specification.rst
     * - u_lane_sum
       - u_lane0, u_lane1
       - ``amp_re[15:0]``, ``amp_im[15:0]``
-@@ -303,7 +312,7 @@
+@@ -330,7 +339,7 @@
       - ``demap_start`` with ``demap_user[5:0]``; ``demap_busy`` back
     * - u_regs
       - u_seq, u_ingest
@@ -77,7 +76,7 @@ diff -ruN base/doc/specification.rst revB/doc/specification.rst
     * - u_seq
       - u_regs
       - ``init_done``, ``sym_busy``, ``sym_done`` with ``sym_cycles[15:0]``; ``pass_power[11:0]`` with ``res_user[5:0]`` and ``strongest_power[11:0]`` with ``strongest_user[5:0]`` for the PASS and STRONGEST registers
-@@ -455,7 +464,7 @@
+@@ -486,7 +495,7 @@
  
  Both changes are planned in now so that each stays under 150 cells and 200 moved instances.
  
@@ -86,9 +85,9 @@ diff -ruN base/doc/specification.rst revB/doc/specification.rst
  - ECO 2, saturation flag. The full-scale compare sits on the FIFO read data at every pop, on the clk side, ahead of the guard and alignment drop. No sample escapes it and no new crossing is needed. The flag has a reserved bit in the status register.
  
  The register block, the ingest's read stage and the lane sum are placed with density headroom, their clock-gate leaves keep at most 6 sinks so that new flops can join a frozen tree, and the turnaround keeps 4 spare cycles.
-diff -ruN base/rtl/ulr_lane.sv revB/rtl/ulr_lane.sv
---- base/rtl/ulr_lane.sv	2026-12-21 10:08:51.275335891 +0000
-+++ revB/rtl/ulr_lane.sv	2026-12-21 10:09:14.836440899 +0000
+diff -ruN -x __pycache__ base/rtl/ulr_lane.sv revB/rtl/ulr_lane.sv
+--- base/rtl/ulr_lane.sv	2026-12-23 12:51:34.422071226 +0000
++++ revB/rtl/ulr_lane.sv	2026-12-23 12:51:34.575549086 +0000
 @@ -13,6 +13,7 @@
    input  logic [3:0]         pass_window,
    input  logic signed [15:0] amp_re,
@@ -106,32 +105,33 @@ diff -ruN base/rtl/ulr_lane.sv revB/rtl/ulr_lane.sv
    end
  
    // L4 DEROTATION, SECOND HALF
-diff -ruN base/rtl/ulr_regs.sv revB/rtl/ulr_regs.sv
---- base/rtl/ulr_regs.sv	2026-12-21 10:08:51.275528092 +0000
-+++ revB/rtl/ulr_regs.sv	2026-12-21 10:09:04.805918316 +0000
+diff -ruN -x __pycache__ base/rtl/ulr_regs.sv revB/rtl/ulr_regs.sv
+--- base/rtl/ulr_regs.sv	2026-12-23 12:51:34.422214424 +0000
++++ revB/rtl/ulr_regs.sv	2026-12-23 12:51:34.595376662 +0000
 @@ -10,6 +10,7 @@
    output logic        reg_ack,
    output logic [31:0] reg_rdata,
    output logic        enable,
 +  output logic [2:0]  gate_field,
+   output logic [3:0]  cell_row,
    input  logic        init_done,
    input  logic        sym_busy,
-   input  logic        sym_done,
-@@ -160,11 +161,13 @@
+@@ -164,12 +165,14 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        enable       <= 1'b0;
 +      gate_field   <= '0;
+       cell_row     <= '0;
        demap_start  <= 1'b0;
        demap_user   <= '0;
        overrun_flag <= 1'b0;
      end else begin
        enable       <= enable_write ? wdata_q[0] : enable;
 +      gate_field   <= enable_write ? wdata_q[6:4] : gate_field;
+       cell_row     <= cell_write ? wdata_q[3:0] : cell_row;
        demap_start  <= demap_write;
        demap_user   <= demap_write ? wdata_q[5:0] : demap_user;
-       overrun_flag <= overrun_q | (overrun_flag & ~status_clear);
-@@ -201,7 +204,7 @@
+@@ -207,7 +210,7 @@
    always_comb begin
      read_value = '0;
      case (addr_q)
@@ -140,10 +140,10 @@ diff -ruN base/rtl/ulr_regs.sv revB/rtl/ulr_regs.sv
        ADDR_STATUS:    read_value[4:0] = {sym_busy_q, 1'b0, demap_busy_q, overrun_flag, init_done_q};
        ADDR_DEMAP:     read_value[8:0] = {demap_busy_q, 2'b00, demap_user};
        ADDR_SYMBOLS:   read_value = {dropped, processed};
-diff -ruN base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
---- base/rtl/ulr_rx.sv	2026-12-21 10:08:51.275707568 +0000
-+++ revB/rtl/ulr_rx.sv	2026-12-21 10:09:16.024860105 +0000
-@@ -79,6 +79,8 @@
+diff -ruN -x __pycache__ base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
+--- base/rtl/ulr_rx.sv	2026-12-23 12:51:34.422283303 +0000
++++ revB/rtl/ulr_rx.sv	2026-12-23 12:51:34.615134587 +0000
+@@ -80,6 +80,8 @@
    logic [11:0] strongest_power;
    logic [5:0]  strongest_user;
    logic        amp_zero;
@@ -152,7 +152,7 @@ diff -ruN base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
  
    logic        corr0_valid;
    logic [27:0] corr0_re;
-@@ -210,6 +212,7 @@
+@@ -211,6 +213,7 @@
      .pass_window (pass_window),
      .amp_re      (amp_re),
      .amp_im      (amp_im),
@@ -160,7 +160,7 @@ diff -ruN base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
      .rd_en       (lane0_rd_en),
      .rd_addr     (lane0_rd_addr),
      .rd_data     (bank_a_rdata),
-@@ -237,6 +240,7 @@
+@@ -238,6 +241,7 @@
        .pass_window (pass_window),
        .amp_re      (amp_re),
        .amp_im      (amp_im),
@@ -168,7 +168,7 @@ diff -ruN base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
        .rd_en       (lane1_rd_en),
        .rd_addr     (lane1_rd_addr),
        .rd_data     (bank_a_rdata),
-@@ -381,6 +385,9 @@
+@@ -382,6 +386,9 @@
      .strongest_power (strongest_power),
      .strongest_user  (strongest_user),
      .amp_zero        (amp_zero),
@@ -178,17 +178,17 @@ diff -ruN base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
      .sum_valid       (sum_valid),
      .res_user        (res_user),
      .res_final       (res_final),
-@@ -557,6 +564,7 @@
+@@ -559,6 +566,7 @@
      .reg_ack         (reg_ack),
      .reg_rdata       (reg_rdata),
      .enable          (enable),
 +    .gate_field      (gate_field),
+     .cell_row        (cell_row),
      .init_done       (init_done),
      .sym_busy        (sym_busy),
-     .sym_done        (sym_done),
-diff -ruN base/rtl/ulr_seq.sv revB/rtl/ulr_seq.sv
---- base/rtl/ulr_seq.sv	2026-12-21 10:08:51.275764525 +0000
-+++ revB/rtl/ulr_seq.sv	2026-12-21 10:09:20.110251593 +0000
+diff -ruN -x __pycache__ base/rtl/ulr_seq.sv revB/rtl/ulr_seq.sv
+--- base/rtl/ulr_seq.sv	2026-12-23 12:51:34.422326765 +0000
++++ revB/rtl/ulr_seq.sv	2026-12-23 12:51:34.634402413 +0000
 @@ -43,6 +43,9 @@
    output logic [11:0] strongest_power,
    output logic [5:0]  strongest_user,
@@ -223,7 +223,7 @@ diff -ruN base/rtl/ulr_seq.sv revB/rtl/ulr_seq.sv
              if (!slot_known || sym_slot != slot_last) begin
                sweep_req  <= 1'b1;
                sweep_k    <= slot_known ? sym_slot - slot_last : 4'd0;
-@@ -355,6 +361,23 @@
+@@ -356,6 +362,23 @@
    assign pass_phase0 = next_phase;
    assign pass_step   = (LANES == 2) ? {next_step[22:0], 1'b0} : next_step;
  
@@ -247,7 +247,7 @@ diff -ruN base/rtl/ulr_seq.sv revB/rtl/ulr_seq.sv
    // PASS START
    // A pass starts two cycles after the previous pass's corr_valid, the cycle in
    // which u_lane_sum loads the amplitude, so the sum_valid cycle launches it.
-@@ -395,6 +418,12 @@
+@@ -396,6 +419,12 @@
          start_due <= 1'b1;
        end
  

@@ -1,18 +1,16 @@
-diff -ruN revB/doc/interface.rst revC/doc/interface.rst
---- revB/doc/interface.rst	2026-12-21 10:09:54.735063774 +0000
-+++ revC/doc/interface.rst	2026-12-21 10:17:29.905686651 +0000
-@@ -177,8 +177,8 @@
-      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
+diff -ruN -x __pycache__ revB/doc/interface.rst revC/doc/interface.rst
+--- revB/doc/interface.rst	2026-12-23 12:51:34.543134590 +0000
++++ revC/doc/interface.rst	2026-12-23 12:51:37.295134460 +0000
+@@ -180,6 +180,8 @@
+      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
     * - 0x01
       - STATUS
--     - read, write 1 to clear [1]
--     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
 +     - read, write 1 to clear [1] and [3]
-+     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] saturation, sticky (see Saturation flag below); [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
++     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] saturation, sticky (see Saturation flag below); [4] symbol in progress; other bits read 0
+      - read, write 1 to clear [1]
+      - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
     * - 0x02
-      - DEMAP
-      - write
-@@ -219,6 +219,15 @@
+@@ -226,6 +228,15 @@
  
  The gate withholds the cancellation of users that are weaker than the strongest user's power shifted right by ``g``, as the specification's cancellation rules state. A gated user's first pass correlates to zero, so its spare grid word holds zero in the ``e1`` fields and its estimate is the correlation of its second pass alone. The sequencer takes ``g`` from CTRL [6:4] in the cycle in which it takes a symbol's buffer and uses that value for every pass of the symbol. A CTRL write takes effect at the edge that raises its reg_ack. A symbol taken at that edge or earlier keeps the old value, and the new value applies from the next symbol. To be sure which symbol a new value reaches, the host writes CTRL while STATUS [4] reads 0 and before the next symbol is complete. A CTRL read returns ``g`` as written, which can differ from the value of the symbol in progress. Every CTRL write sets enable and ``g`` together. ``g`` is 0 after rst_n, and chan_rst_n leaves it alone. With ``g = 0`` the block behaves exactly as without the gate.
  
@@ -28,7 +26,7 @@ diff -ruN revB/doc/interface.rst revC/doc/interface.rst
  When requests meet
  ------------------
  
-@@ -251,9 +260,15 @@
+@@ -262,9 +273,15 @@
       - the symbol is dropped, the overrun flag is set and the drop counted; the buffer is refilled with the next symbol
     * - CTRL write of a new ``g`` while a symbol is processed, or at the edge where the sequencer takes a buffer
       - the symbol keeps the ``g`` it was taken with; the new value applies from the next symbol
@@ -45,10 +43,10 @@ diff -ruN revB/doc/interface.rst revC/doc/interface.rst
     * - rst_n
 -     - everything is cleared, including tracking memory and grid
 +     - everything is cleared, including tracking memory, grid and STATUS [3]
-diff -ruN revB/doc/specification.rst revC/doc/specification.rst
---- revB/doc/specification.rst	2026-12-21 10:09:50.468920139 +0000
-+++ revC/doc/specification.rst	2026-12-21 10:17:35.730547398 +0000
-@@ -22,7 +22,7 @@
+diff -ruN -x __pycache__ revB/doc/specification.rst revC/doc/specification.rst
+--- revB/doc/specification.rst	2026-12-23 12:51:34.559134589 +0000
++++ revC/doc/specification.rst	2026-12-23 12:51:37.311134460 +0000
+@@ -26,7 +26,7 @@
  
  We process every symbol in one sample buffer while the ingest fills the other. Each buffer is two sample banks, one for the even samples and one for the odd ones, so the two lanes read and write their own bank every cycle.
  
@@ -57,7 +55,7 @@ diff -ruN revB/doc/specification.rst revC/doc/specification.rst
  2. At the first symbol that it processes from a new slot, the tracking unit advances every user's phase by the slots that have passed, and moves each user's block position.
  3. The sequencer reads all 48 powers and sorts the users, strongest first.
  4. The lanes make 96 passes over the symbol (two iterations of 48 users). A pass correlates its own user over the 512-sample window and at the same time regenerates the previous pass's user and subtracts it from every sample in place.
-@@ -273,7 +273,7 @@
+@@ -300,7 +300,7 @@
       - ``fill_buffer`` and the port B write of the filling buffer (``fill_en[1:0]`` by parity, ``fill_addr``, ``fill_data``); port B of bank (b, p) takes the ingest's write when ``b = fill_buffer`` and the lane's write otherwise
     * - u_ingest
       - u_regs
@@ -66,15 +64,16 @@ diff -ruN revB/doc/specification.rst revC/doc/specification.rst
     * - u_seq
       - u_lane0, u_lane1
       - ``pass_start``, ``pass_buffer``, ``pass_phase0[23:0]``, ``pass_phase1[23:0]``, ``pass_step[23:0]``, ``pass_window[3:0]``
-@@ -383,6 +383,7 @@
+@@ -411,6 +411,8 @@
+ No port accepts a transfer while the logic behind it is in reset.
  
  - rst_n resets all clk logic, and the FIFO's write side through the chan_clk reset synchronizer. smp_ready, reg_ack and llr_valid are low while it is asserted. After release, the sequencer clears the tracking memory and the grid (512 cycles). Register accesses are acknowledged during the clear, but tracking-word accesses wait until it ends, and the ingest stores nothing until then.
- - chan_rst_n resets the FIFO's write side at once, which then requests a clear of the read side. The request is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. The request stands until the write side has seen the clear taken on clk, also when clk is stopped, and the write side opens after it has seen the clear end. smp_ready is low from the assertion until both sides have left reset.
++- chan_rst_n resets the FIFO's write side at once. Its active level is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. smp_ready is low from the assertion until both sides have left reset.
 +- The saturation flag is on clk and keeps its value through chan_rst_n. Samples left in the FIFO are discarded without a check.
+ - chan_rst_n resets the FIFO's write side at once, which then requests a clear of the read side. The request is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. The request stands until the write side has seen the clear taken on clk, also when clk is stopped, and the write side opens after it has seen the clear end. smp_ready is low from the assertion until both sides have left reset.
  - After chan_rst_n the ingest stores nothing until the next frame_strobe. Symbols completed before the reset are processed normally, and their tracking updates and grid writes stay. The cut symbol and the rest of the slot are lost. The slot counter keeps counting strobes on clk, so the next slot advance moves phase and block position by the elapsed time.
  
- Special cases
-@@ -465,6 +466,6 @@
+@@ -496,6 +498,6 @@
  Both changes are planned in now so that each stays under 150 cells and 200 moved instances.
  
  - ECO 1, cancellation gate, in revision B. The base design already forces the regeneration amplitude to zero for a symbol's first pass with ``amp_zero``. ECO 1 adds the 3-bit field in CTRL [6:4], its copy for the symbol in u_seq, and a 12-bit shift and compare of ``pass_power`` against ``strongest_power`` registered as ``pass_gated``. A second term raises ``amp_zero`` in a gated user's ``sum_valid`` cycle, and ``window_off`` clears the lanes' window flag for a gated user's first pass. The spare grid word keeps the iteration-1 estimate after the zero force, which is zero, so a gated user's estimate stays right without a change to the combiner.
@@ -82,9 +81,9 @@ diff -ruN revB/doc/specification.rst revC/doc/specification.rst
 +- ECO 2, saturation flag, in revision C. The full-scale compare sits on the FIFO read data at every pop, on the clk side, ahead of the guard and alignment drop. No sample escapes it and no new crossing is needed. u_ingest checks each popped word in ``fill_data``, which takes every pop, and sends the one-cycle ``saturated`` pulse. u_regs keeps the sticky flag in STATUS [3], where a set wins over a clear in the same cycle. The timing of the set, the clear and the resets is in the Saturation flag section of the ulr_rx interface.
  
  The register block, the ingest's read stage and the lane sum are placed with density headroom, their clock-gate leaves keep at most 6 sinks so that new flops can join a frozen tree, and the turnaround keeps 4 spare cycles.
-diff -ruN revB/rtl/ulr_ingest.sv revC/rtl/ulr_ingest.sv
---- revB/rtl/ulr_ingest.sv	2026-12-21 10:09:04.793723544 +0000
-+++ revC/rtl/ulr_ingest.sv	2026-12-21 10:17:29.904502159 +0000
+diff -ruN -x __pycache__ revB/rtl/ulr_ingest.sv revC/rtl/ulr_ingest.sv
+--- revB/rtl/ulr_ingest.sv	2026-12-23 12:51:34.422027183 +0000
++++ revC/rtl/ulr_ingest.sv	2026-12-23 12:51:37.327134459 +0000
 @@ -21,7 +21,8 @@
    output logic [1:0]  fill_en,
    output logic [8:0]  fill_addr,
@@ -120,10 +119,10 @@ diff -ruN revB/rtl/ulr_ingest.sv revC/rtl/ulr_ingest.sv
 +  assign saturated = popped & (full_i | full_q);
 +
  endmodule
-diff -ruN revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
---- revB/rtl/ulr_regs.sv	2026-12-21 10:09:04.805918316 +0000
-+++ revC/rtl/ulr_regs.sv	2026-12-21 10:17:29.905086255 +0000
-@@ -16,6 +16,7 @@
+diff -ruN -x __pycache__ revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
+--- revB/rtl/ulr_regs.sv	2026-12-23 12:51:34.595376662 +0000
++++ revC/rtl/ulr_regs.sv	2026-12-23 12:51:37.347134458 +0000
+@@ -17,6 +17,7 @@
    input  logic        sym_done,
    input  logic [15:0] sym_cycles,
    input  logic        overrun,
@@ -131,7 +130,7 @@ diff -ruN revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
    input  logic [11:0] strongest_power,
    input  logic [5:0]  strongest_user,
    input  logic [11:0] pass_power,
-@@ -118,10 +119,13 @@
+@@ -121,11 +122,14 @@
    logic [31:0] staged;          // TRACK_LO write, low half of the next word write
    logic [31:0] snapshot_hi;     // high half of the last TRACK_LO read
    logic        overrun_flag;
@@ -139,13 +138,14 @@ diff -ruN revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
 +  logic        saturation_flag;
  
    assign enable_write = plain_write & (addr_q == ADDR_CTRL);
+   assign cell_write = plain_write & (addr_q == ADDR_CELL);
    assign demap_write = plain_write & (addr_q == ADDR_DEMAP) & user_ok & ~demap_busy_q;
    assign status_clear = plain_write & (addr_q == ADDR_STATUS) & wdata_q[1];
 +  assign saturation_clear = plain_write & (addr_q == ADDR_STATUS) & wdata_q[3];
    assign symbols_clear = plain_write & (addr_q == ADDR_SYMBOLS);
    assign cycles_clear = plain_write & (addr_q == ADDR_CYCLES);
    assign stage_write = plain_write & track & ~track_hi;
-@@ -174,6 +178,15 @@
+@@ -180,6 +184,15 @@
      end
    end
  
@@ -161,7 +161,7 @@ diff -ruN revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
    // COUNTERS
    logic [15:0] processed;
    logic [15:0] dropped;
-@@ -205,7 +218,7 @@
+@@ -211,7 +224,7 @@
      read_value = '0;
      case (addr_q)
        ADDR_CTRL:      read_value[6:0] = {gate_field, 3'd0, enable};
@@ -170,10 +170,10 @@ diff -ruN revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
        ADDR_DEMAP:     read_value[8:0] = {demap_busy_q, 2'b00, demap_user};
        ADDR_SYMBOLS:   read_value = {dropped, processed};
        ADDR_CYCLES:    read_value[15:0] = cycles_max;
-diff -ruN revB/rtl/ulr_rx.sv revC/rtl/ulr_rx.sv
---- revB/rtl/ulr_rx.sv	2026-12-21 10:09:16.024860105 +0000
-+++ revC/rtl/ulr_rx.sv	2026-12-21 10:17:29.905383372 +0000
-@@ -60,6 +60,7 @@
+diff -ruN -x __pycache__ revB/rtl/ulr_rx.sv revC/rtl/ulr_rx.sv
+--- revB/rtl/ulr_rx.sv	2026-12-23 12:51:34.615134587 +0000
++++ revC/rtl/ulr_rx.sv	2026-12-23 12:51:37.375134457 +0000
+@@ -61,6 +61,7 @@
    logic [3:0]  sym_slot;
    logic [2:0]  sym_index;
    logic        overrun;
@@ -181,7 +181,7 @@ diff -ruN revB/rtl/ulr_rx.sv revC/rtl/ulr_rx.sv
    logic        sym_busy;
    logic        sym_done;
    logic [15:0] sym_cycles;
-@@ -194,7 +195,8 @@
+@@ -195,7 +196,8 @@
      .fill_en      (fill_en),
      .fill_addr    (fill_addr),
      .fill_data    (fill_data),
@@ -191,7 +191,7 @@ diff -ruN revB/rtl/ulr_rx.sv revC/rtl/ulr_rx.sv
    );
  
    // LANES
-@@ -570,6 +572,7 @@
+@@ -573,6 +575,7 @@
      .sym_done        (sym_done),
      .sym_cycles      (sym_cycles),
      .overrun         (overrun),
