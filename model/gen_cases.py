@@ -47,6 +47,9 @@ OP_STREAM_STOP = 0x22
 OP_STROBE = 0x23
 OP_WAIT_ACCEPT = 0x24
 OP_WAIT_CLK = 0x25
+OP_CHAN_ALIGN = 0x26
+OP_CLK_STOP = 0x27
+OP_CLK_START = 0x28
 OP_REG_WRITE = 0x30
 OP_REG_READ = 0x31
 OP_REG_POLL = 0x32
@@ -569,6 +572,16 @@ def chan_cut(case, edges, delay_ps, hold, strobes_inside=0):
     case.stream(0, 1, interval=1, immediate=True)
 
 
+def held_chan_cut(case, periods, pulse):
+    """Hold clk low once the port is quiet, then pulse chan_rst_n for `pulse` chan_clk periods from
+    8 ns after the chan_clk edge `periods` edges on. clk stays stopped."""
+    case.op(OP_CLK_STOP, a=9, b=2000)
+    case.op(OP_CHAN_ALIGN, a=periods, b=8_000)
+    case.op(OP_CHAN_RST, 0)
+    case.op(OP_CHAN_ALIGN, a=pulse, b=8_000)
+    case.op(OP_CHAN_RST, 1)
+
+
 def case_chan_reset():
     case = Case("chan_reset", chan_phase_ps=3_300, watchdog_us=6_000)
     signal = users_signal(seed=21)
@@ -627,6 +640,37 @@ def case_chan_reset():
     case.wait_symbols()
     case.check_all_tracks()
     finish(case, demaps=(1, 12, 26, 47))
+
+    # Slot F: clk stops in symbol 1 and chan_rst_n pulses while it is stopped. Symbol 0 is
+    # processed first, so that a symbol formed from the rest of the slot would reach the grid.
+    block = signal.slot(case.strobes)
+    symbols = ulr.split_slot(block)
+    cut = SYMBOL + 200
+    start = case.add_samples(block[:cut])
+    case.stream(start, SYMBOL, interval=1, strobe=True)
+    case.process(symbols, [0])
+    case.wait_symbols()
+    case.stream(start + SYMBOL, cut - SYMBOL, interval=4)
+    case.stream_wait()
+    case.step()
+    periods, pulse = (3, 1) if LANES == 2 else (5, 3)
+    held_chan_cut(case, periods, pulse)
+
+    # rest of slot F from the release on, dropped by the ingest; clk runs again ten edges later
+    case.stream(case.add_samples(block[cut:]), SLOT - cut, interval=1, immediate=True)
+    case.op(OP_CHAN_ALIGN, a=10)
+    case.op(OP_CLK_START, b=40)
+    case.checks += 1
+    case.wait_symbols()
+
+    # slot G, symbol 0 only, then every user
+    block = signal.slot(case.strobes)
+    case.stream(case.add_samples(block[:SYMBOL + 20]), SYMBOL + 20, interval=4, strobe=True)
+    case.process(ulr.split_slot(block), [0])
+    case.step()
+    case.wait_symbols()
+    case.check_all_tracks()
+    finish(case, demaps=range(USERS))
     return case
 
 
