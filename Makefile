@@ -335,6 +335,20 @@ bench_lanes1:
 	LANES=1 tb/run.sh
 .PHONY: bench_lanes1
 
+# NPUSCH RUNS
+# Terminals as 3GPP TS 36.211 sends them, one case for each of the receiver's rules, at both
+# sizes. The sign-off bench is held to twelve runs, so these run by name here and in CI.
+NPUSCH_RUNS := npusch_reference npusch_sequence npusch_rotation npusch_guard
+bench_npusch:
+	tb/run.sh $(NPUSCH_RUNS)
+	LANES=1 tb/run.sh $(NPUSCH_RUNS)
+.PHONY: bench_npusch
+
+# MODEL SELF-CHECKS
+model_check:
+	python3 model/test_model.py
+.PHONY: model_check
+
 # SYNTHESIS AT EITHER LANES
 # flow/synth.tcl alone, without layout, on the RTL at LANES = SYNTH_LANES, in build/synth_lanesN.
 # read_slang takes the parameter from RTL_FILES, which the script passes to it whole.
@@ -350,11 +364,13 @@ synth_lanes:
 .PHONY: synth_lanes
 
 # CONTINUOUS INTEGRATION
-# Bench, coverage and mutant checks, the LANES = 1 bench, the flow through detailed placement, the early sign-off run and the floorplan check,
+# Bench, coverage and mutant checks, the LANES = 1 bench, the NPUSCH runs, the model's self-checks, the flow through detailed placement, the early sign-off run and the floorplan check,
 # then the compact derivative's placement, floorplan check and early run. Its source copy is revision C's, checked above.
 ci:
 	signoff run signoff/ulr_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 	$(MAKE) bench_lanes1
+	$(MAKE) bench_npusch
+	$(MAKE) model_check
 	$(MAKE) build/eco1/src/design.json build/eco2/src/design.json
 	signoff run signoff/ulr_rx_eco1.toml --only design,bench --out build/signoff/ci_eco1
 	signoff run signoff/ulr_rx_eco2.toml --only design,bench --out build/signoff/ci_eco2

@@ -79,7 +79,7 @@ A second reading of the plan against the requirements found six more cases. S1 t
      - bench run ``strobe``, at several chan_clk phases
    * - S3
      - An asynchronous clear from chan_rst_n reaches the FIFO read side while the ingest pops the last sample of a symbol. Some clk flops see the pop and others do not, so buffer ownership can change without the address returning to zero.
-     - The chan-side reset level crosses into clk through a two-stage synchronizer and clears the FIFO read side and the ingest synchronously. On clk only rst_n resets asynchronously.
+     - The chan-side reset reaches clk through a closed handshake: a chan_clk flag set by the reset stays until the read side's synchronous clear of the FIFO read side and the ingest has been seen to start and end back on chan_clk, and only then does the write side open. On clk only rst_n resets asynchronously.
      - bench run ``chan_reset`` at several phases; the crossings check
    * - S4
      - After chan_rst_n in mid-slot the tracking state was kept as it was, so the next slot started with a stale phase. A user with 100 Hz of residual Doppler turns 72 degrees in a slot.
@@ -93,6 +93,32 @@ A second reading of the plan against the requirements found six more cases. S1 t
      - ``pass_power`` left u_seq and nothing read it, so synthesis removed it, and the strongest user's power of an iteration was held nowhere. ECO 1 would have had to add at least 24 flops and their routing after freeze, against its limit of 150 cells.
      - The read-only registers STRONGEST and PASS hold the strongest user's power and number of the iteration and the pass's user power and number, which the host also needs for the link budget. The targets check fails when their flops are missing from the synthesized netlist.
      - bench run ``registers``; targets check
+
+Receiver rules and reset repair
+-------------------------------
+
+Two faults were shown at the ports after layout, each by a directed case, and one more by the model while the first was mended. The RTL, model, specification and both ECO patches changed, so the table keeps the cases and where each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - #
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - With clk stopped, chan_rst_n pulsed for one to three chan_clk periods. The read side's level synchronizer never sampled the pulse, so smp_ready rose on the fifth chan_clk edge after the release with clk still stopped, up to 13 samples went into the 8-word FIFO, and after clk restarted the ingest kept the cut slot's count and combined the rest of it into the grid.
+     - The handshake of S3: the write side opens only after the read side's clear has been seen to start and end on chan_clk, so smp_ready now rises with the eighth chan_clk edge after a release with clk running, and not at all while clk is stopped.
+     - bench run ``chan_reset`` (a pulse with clk stopped at LANES = 2 and 1, seen failing on the earlier FIFO); the crossings check
+   * - D2
+     - Twelve terminals sending NPUSCH format 1 on one subcarrier as 3GPP TS 36.211 defines it. With the reference in symbol 4 alone, 11 of 12 terminals lost their phase and 72 of 144 LLR signs were wrong; with the reference value of clause 10.1.4.1.1 alone, 12 of 12 and 141 of 288; with the pi/4 rotation of clause 10.1.5 alone, 12 of 12 and 162 of 288; with the subcarrier's phase not carried over the guard alone, 11 of 12 and 73 of 288.
+     - Reference in symbol 4, its value taken off the CORDIC angle with c(n) of clause 7.2 and row CELL of the cover, n kept per user as a repetition count and the block position, the rotation taken out in the NCO's start phase, the slot advance turning the subcarrier over the seven symbols only, and the half subcarrier in N(u).
+     - ``make bench_npusch`` (runs npusch_reference, npusch_sequence, npusch_rotation and npusch_guard at LANES = 2 and 1, each failing on the earlier RTL); the model's self-checks, each seen failing with its rule left out
+   * - D3
+     - With the reference in symbol 4 the error is measured about 2,376 samples after the slot start to which the phase refers. The loop ``phi += e``, ``f += e >>> 12`` then has a pole near -1.06 a slot, and a noiseless terminal loaded with its true word slips after about 30 slots.
+     - The phase update takes back what the frequency change turns over those samples, ``phi += e - 2376 * (e >>> 12)``, which leaves the poles at 0 and 0.0625.
+     - model self-check ``test_one_user_tracking_converges`` (40 slots)
 
 Compact derivative
 ------------------
