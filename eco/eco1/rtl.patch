@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ base/doc/interface.rst revB/doc/interface.rst
---- base/doc/interface.rst	2026-12-23 12:51:34.421099684 +0000
-+++ revB/doc/interface.rst	2026-12-23 12:51:34.543134590 +0000
+--- base/doc/interface.rst	2026-12-23 12:54:09.609883647 +0000
++++ revB/doc/interface.rst	2026-12-23 12:54:09.727127266 +0000
 @@ -176,6 +176,7 @@
     * - 0x00
       - CTRL
@@ -31,8 +31,8 @@ diff -ruN -x __pycache__ base/doc/interface.rst revB/doc/interface.rst
       - the demapper holds the pair; the grid and processing go on
     * - chan_rst_n in mid-slot
 diff -ruN -x __pycache__ base/doc/specification.rst revB/doc/specification.rst
---- base/doc/specification.rst	2026-12-23 12:51:34.421372355 +0000
-+++ revB/doc/specification.rst	2026-12-23 12:51:34.559134589 +0000
+--- base/doc/specification.rst	2026-12-23 12:54:09.610539918 +0000
++++ revB/doc/specification.rst	2026-12-23 12:54:09.735127265 +0000
 @@ -71,6 +71,7 @@
  
  - Amplitude from a correlation ``c``: ``amp = sat16((c + 256) >>> 9)``, for each part.
@@ -86,8 +86,8 @@ diff -ruN -x __pycache__ base/doc/specification.rst revB/doc/specification.rst
  
  The register block, the ingest's read stage and the lane sum are placed with density headroom, their clock-gate leaves keep at most 6 sinks so that new flops can join a frozen tree, and the turnaround keeps 4 spare cycles.
 diff -ruN -x __pycache__ base/rtl/ulr_lane.sv revB/rtl/ulr_lane.sv
---- base/rtl/ulr_lane.sv	2026-12-23 12:51:34.422071226 +0000
-+++ revB/rtl/ulr_lane.sv	2026-12-23 12:51:34.575549086 +0000
+--- base/rtl/ulr_lane.sv	2026-12-23 12:54:09.611867668 +0000
++++ revB/rtl/ulr_lane.sv	2026-12-23 12:54:09.745841780 +0000
 @@ -13,6 +13,7 @@
    input  logic [3:0]         pass_window,
    input  logic signed [15:0] amp_re,
@@ -106,8 +106,8 @@ diff -ruN -x __pycache__ base/rtl/ulr_lane.sv revB/rtl/ulr_lane.sv
  
    // L4 DEROTATION, SECOND HALF
 diff -ruN -x __pycache__ base/rtl/ulr_regs.sv revB/rtl/ulr_regs.sv
---- base/rtl/ulr_regs.sv	2026-12-23 12:51:34.422214424 +0000
-+++ revB/rtl/ulr_regs.sv	2026-12-23 12:51:34.595376662 +0000
+--- base/rtl/ulr_regs.sv	2026-12-23 12:54:09.612171077 +0000
++++ revB/rtl/ulr_regs.sv	2026-12-23 12:54:09.759127264 +0000
 @@ -10,6 +10,7 @@
    output logic        reg_ack,
    output logic [31:0] reg_rdata,
@@ -141,8 +141,8 @@ diff -ruN -x __pycache__ base/rtl/ulr_regs.sv revB/rtl/ulr_regs.sv
        ADDR_DEMAP:     read_value[8:0] = {demap_busy_q, 2'b00, demap_user};
        ADDR_SYMBOLS:   read_value = {dropped, processed};
 diff -ruN -x __pycache__ base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
---- base/rtl/ulr_rx.sv	2026-12-23 12:51:34.422283303 +0000
-+++ revB/rtl/ulr_rx.sv	2026-12-23 12:51:34.615134587 +0000
+--- base/rtl/ulr_rx.sv	2026-12-23 12:54:09.612311771 +0000
++++ revB/rtl/ulr_rx.sv	2026-12-23 12:54:09.775127263 +0000
 @@ -80,6 +80,8 @@
    logic [11:0] strongest_power;
    logic [5:0]  strongest_user;
@@ -187,8 +187,8 @@ diff -ruN -x __pycache__ base/rtl/ulr_rx.sv revB/rtl/ulr_rx.sv
      .init_done       (init_done),
      .sym_busy        (sym_busy),
 diff -ruN -x __pycache__ base/rtl/ulr_seq.sv revB/rtl/ulr_seq.sv
---- base/rtl/ulr_seq.sv	2026-12-23 12:51:34.422326765 +0000
-+++ revB/rtl/ulr_seq.sv	2026-12-23 12:51:34.634402413 +0000
+--- base/rtl/ulr_seq.sv	2026-12-23 12:54:09.612394165 +0000
++++ revB/rtl/ulr_seq.sv	2026-12-23 12:54:09.791478018 +0000
 @@ -43,6 +43,9 @@
    output logic [11:0] strongest_power,
    output logic [5:0]  strongest_user,

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ revB/doc/interface.rst revC/doc/interface.rst
---- revB/doc/interface.rst	2026-12-23 12:51:34.543134590 +0000
-+++ revC/doc/interface.rst	2026-12-23 12:51:37.295134460 +0000
+--- revB/doc/interface.rst	2026-12-23 12:54:09.727127266 +0000
++++ revC/doc/interface.rst	2026-12-23 12:54:11.935127161 +0000
 @@ -180,6 +180,8 @@
       - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
     * - 0x01
@@ -44,8 +44,8 @@ diff -ruN -x __pycache__ revB/doc/interface.rst revC/doc/interface.rst
 -     - everything is cleared, including tracking memory and grid
 +     - everything is cleared, including tracking memory, grid and STATUS [3]
 diff -ruN -x __pycache__ revB/doc/specification.rst revC/doc/specification.rst
---- revB/doc/specification.rst	2026-12-23 12:51:34.559134589 +0000
-+++ revC/doc/specification.rst	2026-12-23 12:51:37.311134460 +0000
+--- revB/doc/specification.rst	2026-12-23 12:54:09.735127265 +0000
++++ revC/doc/specification.rst	2026-12-23 12:54:11.951127161 +0000
 @@ -26,7 +26,7 @@
  
  We process every symbol in one sample buffer while the ingest fills the other. Each buffer is two sample banks, one for the even samples and one for the odd ones, so the two lanes read and write their own bank every cycle.
@@ -82,8 +82,8 @@ diff -ruN -x __pycache__ revB/doc/specification.rst revC/doc/specification.rst
  
  The register block, the ingest's read stage and the lane sum are placed with density headroom, their clock-gate leaves keep at most 6 sinks so that new flops can join a frozen tree, and the turnaround keeps 4 spare cycles.
 diff -ruN -x __pycache__ revB/rtl/ulr_ingest.sv revC/rtl/ulr_ingest.sv
---- revB/rtl/ulr_ingest.sv	2026-12-23 12:51:34.422027183 +0000
-+++ revC/rtl/ulr_ingest.sv	2026-12-23 12:51:37.327134459 +0000
+--- revB/rtl/ulr_ingest.sv	2026-12-23 12:54:09.611797997 +0000
++++ revC/rtl/ulr_ingest.sv	2026-12-23 12:54:11.963127160 +0000
 @@ -21,7 +21,8 @@
    output logic [1:0]  fill_en,
    output logic [8:0]  fill_addr,
@@ -120,8 +120,8 @@ diff -ruN -x __pycache__ revB/rtl/ulr_ingest.sv revC/rtl/ulr_ingest.sv
 +
  endmodule
 diff -ruN -x __pycache__ revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
---- revB/rtl/ulr_regs.sv	2026-12-23 12:51:34.595376662 +0000
-+++ revC/rtl/ulr_regs.sv	2026-12-23 12:51:37.347134458 +0000
+--- revB/rtl/ulr_regs.sv	2026-12-23 12:54:09.759127264 +0000
++++ revC/rtl/ulr_regs.sv	2026-12-23 12:54:11.973859943 +0000
 @@ -17,6 +17,7 @@
    input  logic        sym_done,
    input  logic [15:0] sym_cycles,
@@ -171,8 +171,8 @@ diff -ruN -x __pycache__ revB/rtl/ulr_regs.sv revC/rtl/ulr_regs.sv
        ADDR_SYMBOLS:   read_value = {dropped, processed};
        ADDR_CYCLES:    read_value[15:0] = cycles_max;
 diff -ruN -x __pycache__ revB/rtl/ulr_rx.sv revC/rtl/ulr_rx.sv
---- revB/rtl/ulr_rx.sv	2026-12-23 12:51:34.615134587 +0000
-+++ revC/rtl/ulr_rx.sv	2026-12-23 12:51:37.375134457 +0000
+--- revB/rtl/ulr_rx.sv	2026-12-23 12:54:09.775127263 +0000
++++ revC/rtl/ulr_rx.sv	2026-12-23 12:54:11.982342071 +0000
 @@ -61,6 +61,7 @@
    logic [3:0]  sym_slot;
    logic [2:0]  sym_index;
