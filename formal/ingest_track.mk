@@ -30,11 +30,27 @@ TRACK_HOST_ACK_SOURCES := formal/track_host_ack.sby formal/track_host_ack.sv for
   rtl/ulr_regs.sv rtl/ulr_track.sv rtl/ulr_cordic.sv rtl/ulr_clock_gate.sv \
   $(INGEST_TRACK_BUILD)/track_mutants/host_ack/ulr_track_mutant.sv
 
-# A proof leaves a stamp beside its sby folder only when sby returns 0. The miter takes
-# the point task's result as proven, so it runs only after it.
+# STATE COVERAGE
+# $(call miter_state_check,RUN,TOP,ORIGINAL_PROBES,MUTANT_PROBES) fails when a register or
+# latch of either copy in RUN's model is not tied to its probes. It runs whatever sby
+# returned, so a new register in the RTL shows even while the proof fails.
+define miter_state_check
+python3 formal/miter_state_check.py $(INGEST_TRACK_BUILD)/$(1)/model/design.il --top $(2) \
+  --copy u_original=$(3) --copy u_mutant=$(4)
+endef
+
+
+# A proof leaves a stamp beside its sby folder only when sby returns 0 and, for a miter
+# task, the state check passes. The point tasks' models keep the original's cone alone.
+# The miter takes the point task's result as proven, so it runs only after it.
+define track_host_ack_state_check
+$(if $(filter miter%,$(1)),$(call miter_state_check,track_host_ack_$(1),track_host_ack,original_state,mutant_state),true)
+endef
+
 define track_host_ack_task
-$$(INGEST_TRACK_BUILD)/track_host_ack_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES) $(2)
-	$$(SBY) -f formal/track_host_ack.sby $(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_$(1)
+$$(INGEST_TRACK_BUILD)/track_host_ack_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES) $(2) formal/miter_state_check.py
+	$$(SBY) -f formal/track_host_ack.sby $(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_$(1); status=$$$$?; \
+	  $$(call track_host_ack_state_check,$(1)) && exit $$$$status
 	touch $$@
 endef
 
@@ -64,9 +80,18 @@ $(eval $(call ingest_fill_en_task,point_reads_free,))
 INGEST_FILL_EN_TIE_SOURCES := formal/ingest_fill_en_tie.sby formal/ingest_fill_en_tie.sv formal/ingest_fill_en_routing.sv \
   formal/ingest_fill_en_shadow.sv formal/ingest_track_cells.sv $(sort $(wildcard rtl/*.sv))
 
+# The routing task holds no copies, so only the pair tasks get the state check.
+TIE_ORIGINAL_PROBES := original_state,original_outputs,original_fill_en
+TIE_MUTANT_PROBES := mutant_state,mutant_outputs,mutant_fill_en
+
+define ingest_fill_en_tie_state_check
+$(if $(filter routing%,$(1)),true,$(call miter_state_check,ingest_fill_en_tie_$(1),ingest_fill_en_tie,$(TIE_ORIGINAL_PROBES),$(TIE_MUTANT_PROBES)))
+endef
+
 define ingest_fill_en_tie_task
-$$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_$(1).stamp: $$(INGEST_FILL_EN_TIE_SOURCES) $(2)
-	$$(SBY) -f formal/ingest_fill_en_tie.sby $(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_$(1)
+$$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_$(1).stamp: $$(INGEST_FILL_EN_TIE_SOURCES) $(2) formal/miter_state_check.py
+	$$(SBY) -f formal/ingest_fill_en_tie.sby $(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_$(1); status=$$$$?; \
+	  $$(call ingest_fill_en_tie_state_check,$(1)) && exit $$$$status
 	touch $$@
 endef
 
@@ -96,8 +121,10 @@ $$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1).stamp: $$(TRACK_HOST_ACK_SOURCE
 	$$(SBY) -f formal/track_host_ack.sby point_$(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1)
 	touch $$@
 
-$$(INGEST_TRACK_BUILD)/track_host_ack_miter_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES_$(1)) $$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1).stamp
-	$$(SBY) -f formal/track_host_ack.sby miter_$(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_miter_$(1)
+$$(INGEST_TRACK_BUILD)/track_host_ack_miter_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES_$(1)) $$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1).stamp \
+  formal/miter_state_check.py
+	$$(SBY) -f formal/track_host_ack.sby miter_$(1) -d $$(INGEST_TRACK_BUILD)/track_host_ack_miter_$(1); status=$$$$?; \
+	  $$(call miter_state_check,track_host_ack_miter_$(1),track_host_ack,original_state,mutant_state) && exit $$$$status
 	touch $$@
 endef
 
@@ -126,8 +153,9 @@ $$(INGEST_TRACK_BUILD)/ingest_fill_en_point_$(1).stamp: $$(INGEST_FILL_EN_SOURCE
 	touch $$@
 
 $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant_$(1).stamp: $$(INGEST_FILL_EN_TIE_SOURCES_$(1)) \
-  $$(INGEST_TRACK_BUILD)/$(1)/ingest_mutants/fill_en/ulr_ingest_mutant.sv
-	$$(SBY) -f formal/ingest_fill_en_tie.sby mutant_$(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant_$(1)
+  $$(INGEST_TRACK_BUILD)/$(1)/ingest_mutants/fill_en/ulr_ingest_mutant.sv formal/miter_state_check.py
+	$$(SBY) -f formal/ingest_fill_en_tie.sby mutant_$(1) -d $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant_$(1); status=$$$$?; \
+	  $$(call ingest_fill_en_tie_state_check,mutant_$(1)) && exit $$$$status
 	touch $$@
 
 $$(INGEST_TRACK_BUILD)/ingest_fill_en_tie_routing_$(1).stamp: $$(INGEST_FILL_EN_TIE_SOURCES_$(1))

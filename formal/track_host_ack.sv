@@ -11,6 +11,7 @@ module track_host_ack;
 
   // FREE INPUTS
   (* anyseq *) logic        rst_n;
+  (* anyseq *) logic [3:0]  cell_row;
   (* anyseq *) logic        reg_req;
   (* anyseq *) logic        reg_we;
   (* anyseq *) logic [7:0]  reg_addr;
@@ -123,6 +124,7 @@ module track_host_ack;
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
+    .cell_row   (cell_row),
     .init_done  (init_done),
     .clear_en   (clear_en),
     .clear_addr (clear_addr),
@@ -155,6 +157,7 @@ module track_host_ack;
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (1'b0),
+    .cell_row   (cell_row),
     .init_done  (init_done),
     .clear_en   (clear_en),
     .clear_addr (clear_addr),
@@ -190,11 +193,11 @@ module track_host_ack;
   logic        rst_n_last;
   logic [41:0] host_last;
   logic [41:0] host_now;
-  logic [246:0] other_last;
-  logic [246:0] other_now;
+  logic [250:0] other_last;
+  logic [250:0] other_now;
 
   assign host_now = {reg_req, reg_we, reg_addr, reg_wdata};
-  assign other_now = {init_done, sym_busy, sym_done, sym_cycles, overrun, strongest_power, strongest_user,
+  assign other_now = {cell_row, init_done, sym_busy, sym_done, sym_cycles, overrun, strongest_power, strongest_user,
                       pass_power, pass_user, demap_busy, clear_en, clear_addr, sweep_req, sweep_k, seq_req,
                       seq_user, est_valid, est_user, est_re, est_im, ram_rdata};
 
@@ -266,8 +269,8 @@ module track_host_ack;
   // STATE PROBES
   // The proof script ties each to every register and gate latch of its copy, in
   // one order, and ties the tag to the original's tag1_host.
-  logic [459:0] original_state;
-  logic [459:0] mutant_state;
+  logic [887:0] original_state;
+  logic [887:0] mutant_state;
   logic         original_tag1_host;
 
   // MUTATION POINT
