@@ -39,7 +39,6 @@ python3 formal/miter_state_check.py $(INGEST_TRACK_BUILD)/$(1)/model/design.il -
   --copy u_original=$(3) --copy u_mutant=$(4)
 endef
 
-
 # A proof leaves a stamp beside its sby folder only when sby returns 0 and, for a miter
 # task, the state check passes. The point tasks' models keep the original's cone alone.
 # The miter takes the point task's result as proven, so it runs only after it.
