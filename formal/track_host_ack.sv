@@ -218,6 +218,12 @@ module track_host_ack;
     end
   end
 
+  // The combiner's estimate carries the sequencer's pass user, which its power scan
+  // takes from users 0 to 47 only, so the repetition read stays in range.
+  always @(*) begin
+    assume (!est_valid || est_user < 6'd48);
+  end
+
 `ifdef REGS_SATURATED
   // Revision C's register block takes the ingest's full-scale flag, which changes
   // only where clk falls like the other inputs.
