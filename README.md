@@ -15,10 +15,12 @@ The figures in this README come from run r7 at commit c51bf52 unless a row names
 The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) has a signed-off layout from run cp2 (runs/compact-floorplan.rst): the sign-off run of `make THREADS=8 signoff_compact`, in the working checkout at commit 9f61d72, gave SIGNOFF PASS (29 checks), with its figures recorded in runs/signoff.csv; the target as a whole exits with an error, because one own check fails. Of the own checks on its final database, four-state simulation, scan shift through all 8 chains, the targets check and the scan-chain check pass, and the clock-tree check fails on flop skew: 0.603 ns against 0.6 ns (insertion 2.832 ns against 3.0, every SRAM clock 0.316 to 0.423 ns early). `make handoff_compact` wrote its views and the read-back passed. Its figures: setup slack +0.153 ns and hold slack +0.074 ns worst at sign-off, 41.2 mW on the workload run at the typical corner (the base 42.0 mW), static IR drop 0.11% of VDD and 0.14% of VSS with supplies ideal at every TopMetal1 pin shape (the base 0.11% of each), 44,155 cells without fill and 63.6% of the core with the macros. The first full pass, stitched in the released scan order, overflowed global routing over the macros and was stopped; run cp2 stitches in strips and adds a routed ECO stage for nets routed round the macro columns. Release 1.3, the one release run of A, B, C and the derivative in an empty checkout, has not been made. An empty clone of commit 02be461, which holds the fix in flow/cts.tcl, rebuilt A, B and C with every final DEF and netlist equal to run r7's; the shared scripts changed after it (pin and macro parts, scan stitch, final stage) rebuilt the base's 2_1 to 2_3, 4_1 and final databases byte for byte from the same inputs, but A, B and C have not been rebuilt whole with them.
 
 
-RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Two changes after freeze, both in commit 97b21cb, each with its reason:
+RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Changes after freeze, each with its reason (the first two in commit 97b21cb, the others in commits 8c137cc to 4877f12, all laid out again in run r8):
 
 - Demap scale: a demap that spans an exponent rise of its own user kept sending pairs at the new scale, and llr_ready may stay low for as long as the decoder likes (design review S5). The demapper now adds up its user's rises during the demap and shifts later words back, saturating at the LLR clamp. Bench run demap_rise covers it.
 - STRONGEST and PASS registers: the strongest user's power of an iteration was held nowhere and pass_power was removed by synthesis, so ECO 1 would have needed at least 24 flops after freeze (design review S6). Both are now read-only registers, and the targets check fails when their flops are missing from the synthesized netlist.
+- Reset with clk stopped: chan_rst_n pulsed while clk was stopped reopened the sample FIFO before its read side had taken the reset, so samples went into a full FIFO and the rest of the cut slot reached the grid (design review D1). The write side now opens only after the read side's clear has been seen to start and end on chan_clk, so smp_ready rises with the eighth chan_clk edge after a release. The chan_reset run covers it.
+- Terminals as 3GPP TS 36.211 sends them: with the reference in symbol 4, its value of clause 10.1.4.1.1, the pi/4 rotation of clause 10.1.5 or the subcarrier's phase not carried over the guard, up to 12 of 12 terminals lost their phase (design review D2). The block now follows those rules, with a CELL register and a repetition count per user, and the phase update takes back the frequency change over the 2,376 samples to the reference window, without which the loop is unstable with the reference in symbol 4 (D3). `make bench_npusch` covers the rules.
 
 ## Targets
 
@@ -110,7 +112,7 @@ The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make ci
 
-runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, its design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. Fresh clones passed it on 4 threads: commit c51bf52 (release 1.2) in 518 s beside the release run and commit 760e073 in 501 s, both with an empty HOME, and commit 515c6ac, with the derivative's placement, floorplan check and early run, in 1,009 s (`make THREADS=4 ci` in a fresh clone, HOME not emptied).
+runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, the four NPUSCH runs at both sizes (`make bench_npusch`), the model's self-checks (`make model_check`), the design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. Fresh clones passed it on 4 threads: commit c51bf52 (release 1.2) in 518 s beside the release run and commit 760e073 in 501 s, both with an empty HOME, and commit 515c6ac, with the derivative's placement, floorplan check and early run, in 1,009 s (`make THREADS=4 ci` in a fresh clone, HOME not emptied).
 
 ## Sign-off and hand-off
 
