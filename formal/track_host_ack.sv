@@ -275,8 +275,8 @@ module track_host_ack;
   // STATE PROBES
   // The proof script ties each to every register and gate latch of its copy, in
   // one order, and ties the tag to the original's tag1_host.
-  logic [887:0] original_state;
-  logic [887:0] mutant_state;
+  logic [895:0] original_state;
+  logic [895:0] mutant_state;
   logic         original_tag1_host;
 
   // MUTATION POINT
@@ -294,6 +294,9 @@ module track_host_ack;
       assume (!point_differs);
       assert (mutant_outputs == original_outputs);
       assert (mutant_state == original_state);
+      // the job's user stays below 48, which the induction needs since repetition_next
+      // takes the array's read at that user
+      assert (original_state[161:156] < 6'd48);
     end
   end
 `else

@@ -288,8 +288,25 @@ module ulr_track (
   // The slot within the transmission is 16 * repetition + block position.
   logic [6:0]  repetition [48];
   logic [6:0]  user_repetition;
+  logic [6:0]  repetition_next;  // the swept user's count after this advance
 
   assign user_repetition = repetition[user];
+
+  // The next count is registered a cycle ahead, so the read, the increment and the
+  // write of the array do not fall in one cycle.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      repetition_next <= '0;
+    end else if (job == SweepStep) begin
+      if (own_word[59]) begin
+        repetition_next <= '0;
+      end else if (position_sum[4]) begin
+        repetition_next <= user_repetition + 7'd1;
+      end else begin
+        repetition_next <= user_repetition;
+      end
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -297,11 +314,7 @@ module ulr_track (
         repetition[index] <= '0;
       end
     end else if (job == SweepAdvance) begin
-      if (own_word[59]) begin
-        repetition[user] <= '0;
-      end else if (position_sum[4]) begin
-        repetition[user] <= user_repetition + 7'd1;
-      end
+      repetition[user] <= repetition_next;
     end
   end
 
@@ -350,6 +363,7 @@ module ulr_track (
   logic [30:0] square1;
   logic [30:0] square2;
   logic        reference_sign;
+  logic        reference_flip;   // reference_sign, registered once the steps have ended
   logic [23:0] angle_error;
 
   assign square1 = square_x1(gold_x1);
@@ -383,7 +397,15 @@ module ulr_track (
   // w(i) = (-1)^popcount(cell_row & i). Its angle, pi/4 plus pi for a negative
   // sign, is taken from the CORDIC's angle in the top three bits.
   assign reference_sign = gold_x1[0] ^ gold_x2[0] ^ gold_x2[1] ^ gold_x2[5] ^ (^(cell_row & own_word[63:60]));
-  assign angle_error    = {angle[23:21] + (reference_sign ? 3'd3 : 3'd7), angle[20:0]};
+  assign angle_error    = {angle[23:21] + (reference_flip ? 3'd3 : 3'd7), angle[20:0]};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_flip <= 1'b0;
+    end else begin
+      reference_flip <= reference_sign;
+    end
+  end
 
   // The phase is kept at the start of the slot while the error is measured at the
   // reference window's centre, 2376 samples later at timing 32. The frequency change
