@@ -44,3 +44,7 @@ cp2-final,4160935,6_final,0.001,0.000,0.044,0,0,711911,compact final database; t
 cp2-eco,9f61d72,5_6_eco,0.115,0.000,0.022,0,0,713235,compact routed ECO: 5 buf_4 after o21ai_1 drivers, 15 buf_16 for far clock load groups, 35 scan-hop delay cells; figures from the final stage's extraction
 cp2-signoff,9f61d72,signoff,0.153,0.000,0.074,0,0,713235,ulr_rx-compact SIGNOFF PASS (29 checks) in the working checkout; 41.2 mW; IR 0.11% VDD 0.14% VSS; clock-tree check fails on flop skew 0.603 ns; other own checks and the hand-off read-back pass
 ABC-check,02be461,6_final,,,,,,,A B and C rebuilt in an empty clone with the flow/cts.tcl fix: every 6_final.def and 6_final.v equal to r7
+r8-grt,d0f57df,5_1_grt,-0.421,,0.055,0,,,repaired RTL (clk-stopped reset handshake and NPUSCH rules): 37018 cells after synthesis; u_combine -0.421 ns and u_track -0.209 ns on route estimates; runs/signoff-r8.rst
+r8-route,d0f57df,5_2_route,-0.784,-43.749,0.066,0,,,detailed route 5619 s beside other runs; 242 failing endpoints extracted; worst u_track/repetition[265]
+r8-repair,d0f57df,5_3_repair,-0.540,-5.433,-0.014,0,,,routed repair could not repair all setup violations (RSZ-0062); fast hold -0.014 ns in the flow's extraction
+r8-signoff,d0f57df,signoff,-0.276,,,0,,,base sign-off incomplete at the session's end: slack fails (12 endpoints; u_track angle to advance and user to repetition) and electrical fails (47 slew and 22 capacitance pins at u_combine capture flops and lane accumulators); LVS crossings equiv bench pass; DRC not finished

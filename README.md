@@ -8,19 +8,23 @@ The picture is the routed GDS of run r5 (flow of commit 49a66fd; runs r6 and r7 
 
 ## Status
 
-All three revisions are signed off. Run r7, one `make THREADS=8 signoff` in an empty checkout of commit c51bf52 with nothing built or pulled before it, gave SIGNOFF PASS for the base (revision A, ulr_rx, 30 checks), revision B (ECO 1, ulr_rx-eco1, 31 checks) and revision C (ECO 2, ulr_rx-eco2, 31 checks), with the lock check comparing the locked files and the record check comparing every recorded figure, and every own check passed on each final database (runs/signoff-r7.rst). `make handoff` in the same checkout then wrote the views of all three and read them back without a failure. All three final databases are byte for byte those of run r6. Release 1.2 is commit c51bf52; releases 1.1 (605b84a) and 1.0 (114421d) stand as recorded below.
+The RTL was repaired after release 1.2: a chan_rst_n pulse while clk is stopped, and terminals that send NPUSCH format 1 on one subcarrier as 3GPP TS 36.211 defines it (see the changes after freeze below). The repaired design is not yet signed off. Run r8, one `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout of commit d0f57df, laid out the base on the repaired RTL (runs/signoff-r8.rst). Global routing had no overflow, but the base's sign-off fails setup (-0.276 ns at the slow corner on 12 endpoints, all in u_track: the new phase step of the tracking update and the repetition array's write) and the electrical check (slew and capacitance at u_combine's capture flops and two lane accumulators); LVS, crossings (with the FIFO's new handshake), equivalence, bench, coverage and power pass, and DRC had not finished when the run was stopped. Revisions B and C were not laid out again before the stop. Commit 5b92e0d and the one after it register the two u_track paths without changing an output, and have not been laid out.
 
-The figures in this README come from run r7 at commit c51bf52 unless a row names another run.
+On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items, 99.4% of lines and 98.9% of branches, 28 of 30 and 19 of 20 mutants caught), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 9fea056 with an empty HOME in 1,313 s.
 
-The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) has a signed-off layout from run cp2 (runs/compact-floorplan.rst): the sign-off run of `make THREADS=8 signoff_compact`, in the working checkout at commit 9f61d72, gave SIGNOFF PASS (29 checks), with its figures recorded in runs/signoff.csv; the target as a whole exits with an error, because one own check fails. Of the own checks on its final database, four-state simulation, scan shift through all 8 chains, the targets check and the scan-chain check pass, and the clock-tree check fails on flop skew: 0.603 ns against 0.6 ns (insertion 2.832 ns against 3.0, every SRAM clock 0.316 to 0.423 ns early). `make handoff_compact` wrote its views and the read-back passed. Its figures: setup slack +0.153 ns and hold slack +0.074 ns worst at sign-off, 41.2 mW on the workload run at the typical corner (the base 42.0 mW), static IR drop 0.11% of VDD and 0.14% of VSS with supplies ideal at every TopMetal1 pin shape (the base 0.11% of each), 44,155 cells without fill and 63.6% of the core with the macros. The first full pass, stitched in the released scan order, overflowed global routing over the macros and was stopped; run cp2 stitches in strips and adds a routed ECO stage for nets routed round the macro columns. Release 1.3, the one release run of A, B, C and the derivative in an empty checkout, has not been made. An empty clone of commit 02be461, which holds the fix in flow/cts.tcl, rebuilt A, B and C with every final DEF and netlist equal to run r7's; the shared scripts changed after it (pin and macro parts, scan stitch, final stage) rebuilt the base's 2_1 to 2_3, 4_1 and final databases byte for byte from the same inputs, but A, B and C have not been rebuilt whole with them.
+Release 1.2 (commit c51bf52, run r7) is the last signed-off layout of all three revisions, on the RTL before the repair: run r7, one `make THREADS=8 signoff` in an empty checkout of that commit, gave SIGNOFF PASS for the base (revision A, ulr_rx, 30 checks), revision B (ECO 1, ulr_rx-eco1, 31 checks) and revision C (ECO 2, ulr_rx-eco2, 31 checks), every own check passed, and `make handoff` wrote and read back the views of all three (runs/signoff-r7.rst).
+
+The figures in the targets table come from run r7 at commit c51bf52, on the RTL before the repair, unless a row names another run.
+
+The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) takes revision C's source copy, which now carries the repairs, but it has not been laid out again since them. On the RTL before the repair it has a signed-off layout from run cp2 (runs/compact-floorplan.rst): the sign-off run of `make THREADS=8 signoff_compact`, in the working checkout at commit 9f61d72, gave SIGNOFF PASS (29 checks), with its figures recorded in runs/signoff.csv; the target as a whole exits with an error, because one own check fails. Of the own checks on its final database, four-state simulation, scan shift through all 8 chains, the targets check and the scan-chain check pass, and the clock-tree check fails on flop skew: 0.603 ns against 0.6 ns (insertion 2.832 ns against 3.0, every SRAM clock 0.316 to 0.423 ns early). `make handoff_compact` wrote its views and the read-back passed. Its figures: setup slack +0.153 ns and hold slack +0.074 ns worst at sign-off, 41.2 mW on the workload run at the typical corner (the base 42.0 mW), static IR drop 0.11% of VDD and 0.14% of VSS with supplies ideal at every TopMetal1 pin shape (the base 0.11% of each), 44,155 cells without fill and 63.6% of the core with the macros. The first full pass, stitched in the released scan order, overflowed global routing over the macros and was stopped; run cp2 stitches in strips and adds a routed ECO stage for nets routed round the macro columns.
 
 
-RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Changes after freeze, each with its reason (the first two in commit 97b21cb, the others in commits 8c137cc to 4877f12, all laid out again in run r8):
+RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Changes after freeze, each with its reason (the first two in commit 97b21cb, the others in commits 8c137cc to 4288ce7):
 
 - Demap scale: a demap that spans an exponent rise of its own user kept sending pairs at the new scale, and llr_ready may stay low for as long as the decoder likes (design review S5). The demapper now adds up its user's rises during the demap and shifts later words back, saturating at the LLR clamp. Bench run demap_rise covers it.
 - STRONGEST and PASS registers: the strongest user's power of an iteration was held nowhere and pass_power was removed by synthesis, so ECO 1 would have needed at least 24 flops after freeze (design review S6). Both are now read-only registers, and the targets check fails when their flops are missing from the synthesized netlist.
 - Reset with clk stopped: chan_rst_n pulsed while clk was stopped reopened the sample FIFO before its read side had taken the reset, so samples went into a full FIFO and the rest of the cut slot reached the grid (design review D1). The write side now opens only after the read side's clear has been seen to start and end on chan_clk, so smp_ready rises with the eighth chan_clk edge after a release. The chan_reset run covers it.
-- Terminals as 3GPP TS 36.211 sends them: with the reference in symbol 4, its value of clause 10.1.4.1.1, the pi/4 rotation of clause 10.1.5 or the subcarrier's phase not carried over the guard, up to 12 of 12 terminals lost their phase (design review D2). The block now follows those rules, with a CELL register and a repetition count per user, and the phase update takes back the frequency change over the 2,376 samples to the reference window, without which the loop is unstable with the reference in symbol 4 (D3). `make bench_npusch` covers the rules.
+- Terminals as 3GPP TS 36.211 sends them: with the reference in symbol 4, its value of clause 10.1.4.1.1, the pi/4 rotation of clause 10.1.5 or the subcarrier's phase not carried over the guard, up to 12 of 12 terminals lost their phase (design review D2). The block now follows those rules, with a CELL register and a repetition count per user, and the phase update takes back the frequency change over the 2,376 samples to the reference window, without which the loop is unstable with the reference in symbol 4 (D3). `make bench_npusch` covers the rules. Run r8 showed the new phase step and the repetition array's write missing setup, and both are now registered (commit 5b92e0d and the one after it), which no output shows.
 
 ## Targets
 
@@ -34,7 +38,7 @@ Run r7 at commit c51bf52: the base (A), whose final database is byte for byte th
 | slew, capacitance, fanout | kit and macro limits | no pin over at any corner; worst SRAM input slew 0.502 ns against 0.595 | no pin over | no pin over |
 | RTL comparison, equivalence | every register | pass, nothing unmatched | pass (patched RTL) | pass (patched RTL) |
 | symbol time, LANES = 2 | 30,000 cycles at most | 26,669 cycles (bench, workload) | 26,669 | 26,669 |
-| LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 23,926 cells after synthesis (`make synth_lanes`); not laid out | | |
+| LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 26,335 cells after synthesis of the repaired RTL (`make synth_lanes`); not laid out | | |
 | user turnaround | 9 cycles at most | 5 cycles (targets check) | 5 | 5 |
 | one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | checked | checked |
 | cells | about 32,000 | 34,574 after synthesis (4,335 flops, 40 clock gates); 44,016 placed without fill, of which 1,390 clock, 239 hold and 529 antenna cells | 44,146 placed (4,342 flops) | 44,218 placed (4,344 flops) |
@@ -65,8 +69,8 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 
 ## Open items and known weaknesses
 
-- ulr_rx-compact misses the flop-skew target by 3 ps in the clock-tree check (0.603 ns against 0.6 ns, slow corner, run cp2). The routed ECO's clock buffers put their far load groups later; the latest flop is u_combine/g_capture[4].bank_capture[28] at 2.832 ns and the earliest u_seq/clear_addr[2] at 2.229 ns. The miss stays open (signoff/pending, own row); sign-off's own clock checks pass.
-- ulr_rx-compact has no release: release 1.3 (`make signoff` and `make signoff_compact` in one empty checkout, then both hand-offs, with A, B and C byte for byte) is still to be run. Its figures come from the working checkout, where the derivative's stages ran in several sessions of make.
+- On the RTL before the repair, ulr_rx-compact missed the flop-skew target by 3 ps in the clock-tree check (0.603 ns against 0.6 ns, slow corner, run cp2). The routed ECO's clock buffers put their far load groups later; the latest flop is u_combine/g_capture[4].bank_capture[28] at 2.832 ns and the earliest u_seq/clear_addr[2] at 2.229 ns. The miss stays open (signoff/pending, own row); sign-off's own clock checks pass.
+- ulr_rx-compact has no layout of the repaired RTL and no release. `make signoff_compact` on the current commit would build one from revision C's repaired source, which has not been run; its figures above come from run cp2 in the working checkout on the RTL before the repair, where the derivative's stages ran in several sessions of make.
 - The derivative's routed ECO (flow/compact/eco.tcl) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing.
 - flow/compact/eco.tcl repeats steps of the released routed stages: its set-up (checkpoint, SPEF, routing layers and incremental route) follows flow/clock_eco.tcl, its pin-name map flow/route_repair.tcl and its locked legalization flow/eco.tcl (the `duplicates` command lists the three pairs). Sharing them would change released stage scripts, which is left for a change that a release rebuild can check.
 - No second macro arrangement of the derivative was tried: the first pass's overflow came from the scan order, which run cp2 changed, and cp2 closed on the first arrangement.
@@ -83,12 +87,15 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - Metal1 carries pin access and the rails only.
 - Four mutants survive the sign-off mutant check. No legal port sequence was found that shows any of them, so the bench has no new run for them, and each is proven equal to the original at its module's outputs with SymbiYosys (`make proofs_ingest_track` and `make proofs_combine_seq`, outside CI). formal/README.rst gives every assumption, the run times and the runs that must fail, which did.
   - u_ingest.store stuck at 1 in the even write enable (base, revision B): the mutant's extra writes never reach a word that a lane reads (k-induction at 12, 24 and 4 steps on the original block, with the extra writes as a shadow that a 1-step induction miter ties to the generated mutant). It assumes rst_n released as the synchronizer releases it with scan_mode low, scan inputs at 0, equal bank contents at the start, and free inputs in place of the sample FIFO, memories, register block and the units downstream.
-  - host_op bit 0 stuck at 0 in u_track's read compare (all three): equal at the tracking unit's outputs (PDR invariant and an 8-step k-induction miter), assuming the register port's protocol (reg_req held until reg_ack, then low) and one free read-data input for both copies.
+  - host_op bit 0 stuck at 0 in u_track's read compare (all three): equal at the tracking unit's outputs (PDR invariant and an 8-step k-induction miter), assuming the register port's protocol (reg_req held until reg_ack, then low), one free read-data input for both copies, and an estimate's user below 48, as the sequencer's scan of users 0 to 47 gives it (without that, the 48-word repetition array is read out of range and the two copies differ in X).
   - the ``|capture_tag`` term of u_combine's clock-gate enable inverted (all three): equal at the combiner's outputs (8-step k-induction), assuming reset low in the first step, no sum while a result is held (the combiner's own overrun assertion), the grid write port compared only while a grid bank is enabled, and the clock-gate cell's function.
   - u_seq.pass_gated without its reset (revisions B and C): equal at the sequencer's outputs with window_off compared only outside reset (8-step k-induction), and the lanes never clock window_off in the step after a reset (4-step k-induction), with scan_mode and scan_en low.
   Each proof reads the RTL of every revision in which its mutant survives (u_combine is the same file in all three, and u_seq and u_lane the same in B and C). The runs that must fail are in make for the base; some were run once on the revisions by hand (formal/README.rst). The proofs are on single modules, at LANES = 2 and in functional mode; scan shift and capture are not covered, and the first mutant makes extra memory writes, so it is equal in function and not in power.
 - The sign-off bench builds only LANES = 2. LANES = 1 runs the same twelve cases in `make bench_lanes1`, with results from the model at that size, and is synthesized by `make synth_lanes` but not laid out.
 - The interface leaves STATUS [3] after chan_rst_n open when one of the last eight samples accepted was at full scale, so the bench checks the flag after such a reset only after a clear late enough to follow every allowed pop.
+- The repetition count is 7 bits, so the slot within a transmission, and with it c(n), runs over 2,048 slots (128 repetitions of a 16-slot block) and then wraps. The bench's cases reach slots 0 to 18 of a transmission; the count over 2,100 slots is checked in the model's self-checks only, and the sign-off mutant draw has no mutant in the repetition or reference-sequence logic that the bench leaves uncaught.
+- The sign-off bench's twelve runs took 44 to 53 s together on this machine while layout runs shared it, over the 40 s that keeps the gate-level and mutant checks quick; on a lightly loaded machine they took 36 to 40 s.
+- The routed extraction of run r8 read -0.784 ns of slow setup before the routed repair, against -0.243 ns in run r2, the last record of that reading before the repair. The worst paths at global route ran from the reference-sequence registers of u_track through the reference sign and the phase step into the advance register, and in u_combine. The RTL has not been pipelined for them.
 - The IR figure feeds every TopMetal1 pin shape of each supply as an ideal source, so the chip's own share of the drop comes on top.
 
 ## Layout
