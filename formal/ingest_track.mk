@@ -10,11 +10,11 @@ INGEST_TRACK_BUILD := build/formal
 
 # MUTANT COPIES
 $(INGEST_TRACK_BUILD)/track_mutants/host_ack/ulr_track_mutant.sv: rtl/ulr_track.sv formal/ingest_track_mutate.py
-	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 233 \
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 234 \
 	  --old "(host_op == OpRead)" --new "({host_op[1], 1'b0} == OpRead)"
 
 $(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv: rtl/ulr_track.sv formal/ingest_track_mutate.py
-	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 233 \
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 234 \
 	  --old "(host_op == OpRead)" --new "({1'b0, host_op[0]} == OpRead)"
 
 $(INGEST_TRACK_BUILD)/ingest_mutants/fill_en/ulr_ingest_mutant.sv: rtl/ulr_ingest.sv formal/ingest_track_mutate.py
@@ -110,7 +110,7 @@ INGEST_TRACK_FILL_EN_REVISIONS := eco1
 # $(call ingest_track_host_ack_revision,REV)
 define ingest_track_host_ack_revision
 $$(INGEST_TRACK_BUILD)/$(1)/track_mutants/host_ack/ulr_track_mutant.sv: build/$(1)/src/design.json formal/ingest_track_mutate.py
-	python3 formal/ingest_track_mutate.py build/$(1)/src/rtl/ulr_track.sv $$@ --module ulr_track_mutant --line 233 \
+	python3 formal/ingest_track_mutate.py build/$(1)/src/rtl/ulr_track.sv $$@ --module ulr_track_mutant --line 234 \
 	  --old "(host_op == OpRead)" --new "({host_op[1], 1'b0} == OpRead)"
 
 TRACK_HOST_ACK_SOURCES_$(1) := formal/track_host_ack.sby formal/track_host_ack.sv formal/ingest_track_cells.sv \

@@ -59,6 +59,7 @@ module ulr_track (
     UpdateCapture,
     UpdateLoad,
     UpdateAngle,
+    UpdateStep,
     UpdateTiming,
     UpdateEnd
   } job_state_t;
@@ -413,9 +414,10 @@ module ulr_track (
   logic [23:0] frequency_step;
   logic [23:0] phase_step;
 
-  assign frequency_step = 24'(signed'(angle_error[23:12]));
-  assign phase_step     = angle_error - ({frequency_step[12:0], 11'd0} + {frequency_step[15:0], 8'd0} +
-                                         {frequency_step[17:0], 6'd0} + {frequency_step[20:0], 3'd0});
+  // The error is held in advance for a cycle and the phase step made from it there.
+  assign frequency_step = 24'(signed'(advance[23:12]));
+  assign phase_step     = advance - ({frequency_step[12:0], 11'd0} + {frequency_step[15:0], 8'd0} +
+                                     {frequency_step[17:0], 6'd0} + {frequency_step[20:0], 3'd0});
 
   // one phase adder for the slot advance and the reference update
   assign phase_addend = advance;
@@ -539,9 +541,13 @@ module ulr_track (
         UpdateAngle: begin
           if (cordic_done) begin
             own_word[39:24] <= frequency_new;
-            advance         <= phase_step;
-            job             <= UpdateTiming;
+            advance         <= angle_error;
+            job             <= UpdateStep;
           end
+        end
+        UpdateStep: begin
+          advance <= phase_step;
+          job     <= UpdateTiming;
         end
         UpdateTiming: begin
           own_word[23:0]  <= phase_sum;
