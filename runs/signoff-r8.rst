@@ -53,7 +53,7 @@ The tool's lines at the routed repair::
 Cause
 -----
 
-The worst paths run through logic that the reference rules added to u_track. At global route the worst u_track path started at a reference-sequence register (gold_x2[0]), went through the XOR tree of the reference sign, the angle correction and the five-term phase step, and ended at the advance register, 10.37 ns of arrival against 10.54 ns required. After detailed routing the worst endpoint was a flop of the repetition array, whose next value was the array's 48-to-1 read at the swept user, an increment and the write decode of 336 flops in one cycle. Commit 5b92e0d (after this run) registers the next count a cycle ahead in the sweep, which has the cycle to spare, and registers the reference sign once the sequence's steps have ended, 18 cycles before the CORDIC's angle is used. The commit after it holds the CORDIC's corrected angle for one more cycle of the update and makes the phase step from that register, which is the path that sign-off found worst below. Neither changes an output: the bench runs, the NPUSCH runs and the proofs pass on them. Neither has been laid out.
+The worst paths run through logic that the reference rules added to u_track. At global route the worst u_track path started at a reference-sequence register (gold_x2[0]), went through the XOR tree of the reference sign, the angle correction and the five-term phase step, and ended at the advance register, 10.37 ns of arrival against 10.54 ns required. After detailed routing the worst endpoint was a flop of the repetition array, whose next value was the array's 48-to-1 read at the swept user, an increment and the write decode of 336 flops in one cycle. Commit 5b92e0d (after this run) registers the next count a cycle ahead in the sweep, which has the cycle to spare, and registers the reference sign once the sequence's steps have ended, 18 cycles before the CORDIC's angle is used. Commit 487a34b holds the CORDIC's corrected angle for one more cycle of the update and makes the phase step from that register, which is the path that sign-off found worst below. Neither changes an output: the bench runs, the NPUSCH runs and the proofs pass on them. Neither has been laid out.
 
 Sign-off of the base
 --------------------
@@ -71,6 +71,8 @@ Sign-off of the base
      - fail: setup at the slow corner in func mode -0.276 ns, 12 of 10,565 endpoints, 1.017 ns in all; worst u_track/angle[22] to u_track/advance[22], then advance[23] and [21], and u_track/user[1] to two repetition flops (-0.106 and -0.034 ns)
    * - electrical
      - fail: 47 pins over slew at the slow corner, worst u_combine/g_capture[2].bank_capture[8] scan input and its driver's load at 4.135 ns against 2.507, and 22 pins over capacitance, worst u_combine/g_capture[1].bank_capture[8] Q at 606.1 fF against 300 and g_lane1.u_lane1/accumulator_im[23] Q at 572.9 fF; the same nets at the typical and fast corners
+   * - ir, gatesim, mutants
+     - pass; static IR with ideal supplies at the TopMetal1 pin shapes; 24 gate-level runs; among the mutant survivors, u_cordic.busy without its reset (control draw), which the continuous-integration run of the same RTL set aside by rule, has no test or proof yet
    * - drc, goals, record
      - not finished when the session ended
 

@@ -8,7 +8,7 @@ The picture is the routed GDS of run r5 (flow of commit 49a66fd; runs r6 and r7 
 
 ## Status
 
-The RTL was repaired after release 1.2: a chan_rst_n pulse while clk is stopped, and terminals that send NPUSCH format 1 on one subcarrier as 3GPP TS 36.211 defines it (see the changes after freeze below). The repaired design is not yet signed off. Run r8, one `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout of commit d0f57df, laid out the base on the repaired RTL (runs/signoff-r8.rst). Global routing had no overflow, but the base's sign-off fails setup (-0.276 ns at the slow corner on 12 endpoints, all in u_track: the new phase step of the tracking update and the repetition array's write) and the electrical check (slew and capacitance at u_combine's capture flops and two lane accumulators); LVS, crossings (with the FIFO's new handshake), equivalence, bench, coverage and power pass, and DRC had not finished when the run was stopped. Revisions B and C were not laid out again before the stop. Commit 5b92e0d and the one after it register the two u_track paths without changing an output, and have not been laid out.
+The RTL was repaired after release 1.2: a chan_rst_n pulse while clk is stopped, and terminals that send NPUSCH format 1 on one subcarrier as 3GPP TS 36.211 defines it (see the changes after freeze below). The repaired design is not yet signed off. Run r8, one `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout of commit d0f57df, laid out the base on the repaired RTL (runs/signoff-r8.rst). Global routing had no overflow, but the base's sign-off fails setup (-0.276 ns at the slow corner on 12 endpoints, all in u_track: the new phase step of the tracking update and the repetition array's write) and the electrical check (slew and capacitance at u_combine's capture flops and two lane accumulators); LVS, crossings (with the FIFO's new handshake), equivalence, bench, coverage and power pass, and DRC had not finished when the run was stopped. Revisions B and C were not laid out again before the stop. Commits 5b92e0d and 487a34b register the two u_track paths without changing an output, and have not been laid out.
 
 On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items, 99.4% of lines and 98.9% of branches, 28 of 30 and 19 of 20 mutants caught), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 9fea056 with an empty HOME in 1,313 s.
 
@@ -24,7 +24,7 @@ RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1
 - Demap scale: a demap that spans an exponent rise of its own user kept sending pairs at the new scale, and llr_ready may stay low for as long as the decoder likes (design review S5). The demapper now adds up its user's rises during the demap and shifts later words back, saturating at the LLR clamp. Bench run demap_rise covers it.
 - STRONGEST and PASS registers: the strongest user's power of an iteration was held nowhere and pass_power was removed by synthesis, so ECO 1 would have needed at least 24 flops after freeze (design review S6). Both are now read-only registers, and the targets check fails when their flops are missing from the synthesized netlist.
 - Reset with clk stopped: chan_rst_n pulsed while clk was stopped reopened the sample FIFO before its read side had taken the reset, so samples went into a full FIFO and the rest of the cut slot reached the grid (design review D1). The write side now opens only after the read side's clear has been seen to start and end on chan_clk, so smp_ready rises with the eighth chan_clk edge after a release. The chan_reset run covers it.
-- Terminals as 3GPP TS 36.211 sends them: with the reference in symbol 4, its value of clause 10.1.4.1.1, the pi/4 rotation of clause 10.1.5 or the subcarrier's phase not carried over the guard, up to 12 of 12 terminals lost their phase (design review D2). The block now follows those rules, with a CELL register and a repetition count per user, and the phase update takes back the frequency change over the 2,376 samples to the reference window, without which the loop is unstable with the reference in symbol 4 (D3). `make bench_npusch` covers the rules. Run r8 showed the new phase step and the repetition array's write missing setup, and both are now registered (commit 5b92e0d and the one after it), which no output shows.
+- Terminals as 3GPP TS 36.211 sends them: with the reference in symbol 4, its value of clause 10.1.4.1.1, the pi/4 rotation of clause 10.1.5 or the subcarrier's phase not carried over the guard, up to 12 of 12 terminals lost their phase (design review D2). The block now follows those rules, with a CELL register and a repetition count per user, and the phase update takes back the frequency change over the 2,376 samples to the reference window, without which the loop is unstable with the reference in symbol 4 (D3). `make bench_npusch` covers the rules. Run r8 showed the new phase step and the repetition array's write missing setup, and both are now registered (commits 5b92e0d and 487a34b), which no output shows.
 
 ## Targets
 
