@@ -10,7 +10,7 @@ FLOW_OVERLAY ?=
 MACROS_TCL   ?= flow/macros.tcl
 PINS_TCL     ?= flow/pins.tcl
 # The routed stage that fill and the final database start from.
-FINAL_SOURCE ?= 5_5_clock
+FINAL_SOURCE ?= 5_6_eco
 
 export THREADS FLOW_DIR FLOW_OVERLAY FINAL_SOURCE
 export RTL_FILES := $(RTL)
@@ -25,7 +25,7 @@ SRAM_GDS := $(foreach cell,$(SRAM_CELLS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: all synth floorplan outline macros pins scan pdn place picture early check clean FORCE
-.PHONY: scan_stitch cts repair grt route route_repair trunk clock_eco final gds reports signoff check_scan
+.PHONY: scan_stitch cts repair grt route route_repair trunk clock_eco routed_eco final gds reports signoff check_scan
 .DELETE_ON_ERROR:
 
 all: final
@@ -47,6 +47,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 route_repair: $(FLOW_DIR)/5_3_repair.odb
 trunk: $(FLOW_DIR)/5_4_trunk.odb
 clock_eco: $(FLOW_DIR)/5_5_clock.odb
+routed_eco: $(FLOW_DIR)/5_6_eco.odb
 # final runs everything through the filled database, its GDS, netlist and reports.
 final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.sdc_checked reports
 gds: $(FLOW_DIR)/6_final.gds
@@ -171,6 +172,13 @@ $(FLOW_DIR)/5_5_clock.odb: $(FLOW_DIR)/5_5_clock.hash
 	$(call run,5_5_clock,$(OPENROAD) -no_init -exit flow/clock_eco.tcl)
 
 # FINAL DATABASE, GDS AND REPORTS
+# The routed ECO (flow/routed_eco.tcl) buffers the nets that the routed stages leave
+# over a slew or capacitance limit.
+$(FLOW_DIR)/5_6_eco.hash: $(FLOW_DIR)/5_5_clock.odb flow/routed_eco.tcl flow/clock_report.tcl flow/routing.tcl flow/extract.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
+	$(hash)
+$(FLOW_DIR)/5_6_eco.odb: $(FLOW_DIR)/5_6_eco.hash
+	$(call run,5_6_eco,$(OPENROAD) -no_init -exit flow/routed_eco.tcl)
+
 $(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/$(FINAL_SOURCE).odb flow/final.tcl flow/settings.tcl $(FLOW_OVERLAY) FORCE
 	$(hash)
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash

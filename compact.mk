@@ -7,14 +7,7 @@ COMPACT_FLOW   := build/compact/flow
 COMPACT_CHECKS := build/checks/compact
 COMPACT_RTL     = $$(ls build/eco2/src/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')
 COMPACT_VARS    = FLOW_DIR=$(COMPACT_FLOW) FLOW_OVERLAY=flow/compact/settings.tcl \
-  MACROS_TCL=flow/compact/macros.tcl PINS_TCL=flow/compact/pins.tcl FINAL_SOURCE=5_6_eco RTL="$(COMPACT_RTL)"
-
-# The derivative's routed ECO (flow/compact/eco.tcl), between the SRAM clock stage and
-# the final database; the released layouts never build it.
-$(FLOW_DIR)/5_6_eco.hash: $(FLOW_DIR)/5_5_clock.odb flow/compact/eco.tcl flow/clock_report.tcl flow/routing.tcl flow/extract.tcl flow/settings.tcl $(FLOW_OVERLAY) constraints/ulr_rx.func.sdc FORCE
-	$(hash)
-$(FLOW_DIR)/5_6_eco.odb: $(FLOW_DIR)/5_6_eco.hash
-	$(call run,5_6_eco,$(OPENROAD) -no_init -exit flow/compact/eco.tcl)
+  MACROS_TCL=flow/compact/macros.tcl PINS_TCL=flow/compact/pins.tcl RTL="$(COMPACT_RTL)"
 
 .PHONY: compact compact_place compact_check compact_early signoff_compact compact_checks handoff_compact
 

@@ -1,8 +1,7 @@
 source flow/settings.tcl
 
-# The last routed stage, 5_5_clock, unless FINAL_SOURCE names another (the compact
-# derivative's routed ECO, 5_6_eco).
-read_checkpoint [expr {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne "" ? $::env(FINAL_SOURCE) : "5_5_clock"}]
+# The last routed stage, the routed ECO 5_6_eco, unless FINAL_SOURCE names another.
+read_checkpoint [expr {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne "" ? $::env(FINAL_SOURCE) : "5_6_eco"}]
 
 # FILL
 # Plain fill only: the kit's decap cells break M1.b.

@@ -23,3 +23,8 @@ set narrow_gap       40.0
 # the macros. Run cp1's first full pass, stitched in the released column order, had
 # 14,351 of global-route overflow after the tree, 14,233 of it vertical over the macros.
 set scan_order       strips
+
+# ROUTED ECO
+# The macro columns split the clock tree's clusters, so the routed ECO also buffers far
+# load groups of clock nets (flow/routed_eco.tcl).
+set routed_eco_clock_groups 1

@@ -2,22 +2,30 @@ source flow/settings.tcl
 source flow/clock_report.tcl
 source flow/extract.tcl
 
-# ROUTED ECO OF THE COMPACT DERIVATIVE (5_6_eco)
-# A scripted stage on the routed database after the SRAM clock stage, before fill. The
-# derivative's macro columns leave no vertical routing over the macros, so a net whose
-# pins lie on both sides of a macro stack is routed round it. Run cp2's sign-off found
-# two kinds of such nets: five u_ingest nets from o21ai_1 cells in the south-west strip
-# to the bank channel (slow-corner slew up to 3.55 ns against 2.51; the kit has no
-# larger o21ai for the routed repair to take), and clock nets whose tree buffer sits in
-# one channel and whose sinks lie in another (clock-pin slew up to 460 ps at the typical
-# corner against 150). Each gets a buffer beside the pins that it serves:
-# - a signal pin over its slew or capacitance limit: a buf_4 on its driver's output;
-# - a clock net with a sink over clock_slew_target at the slow corner: its loads are
-#   grouped by y (a gap of more than clock_group_gap um between neighbours starts a new
-#   group, since the macros are taller than that), and each group whose nearest pin is
-#   more than clock_far um from the driver gets a buf_16 at its centroid.
+# ROUTED ECO (5_6_eco)
+# A scripted stage on the routed database after the SRAM clock stage, before fill. Nets
+# whose pins lie on both sides of a macro strip are routed round it, and the routed
+# repair sizes on estimates for the nets that it changes, so a few such nets leave it
+# over a limit. Run r8 left 47 slew and 22 capacitance misses at the slow corner, on
+# scan hops from the grid's capture flops and on lane accumulator outputs (up to 606 fF
+# against 300); run cp2 of the compact derivative left five u_ingest nets from o21ai_1
+# cells, for which the kit has no larger size. Each such net gets a buf_4 beside its
+# driver, which takes the loads more than far_load um away, or every load when none is.
+# The driver's near loads keep their timing, and the buffer drives the long wire.
+#
+# With routed_eco_clock_groups set (the compact derivative, whose macro columns split
+# the clock tree's clusters), a clock net with a sink over clock_slew_target at the slow
+# corner also gets buffers: its loads are grouped by y (a gap of more than
+# clock_group_gap um between neighbours starts a new group, since the macros are taller
+# than that), and each group whose nearest pin is more than clock_far um from the driver
+# gets a buf_16 at its centroid.
+#
 # New cells are legalized with every other cell locked, the touched nets are routed
 # again, and the result is extracted.
+if {![info exists routed_eco_clock_groups]} {
+  set routed_eco_clock_groups 0
+}
+set far_load          100.0
 set clock_slew_target 0.16
 set clock_group_gap   100.0
 set clock_far         150.0
@@ -31,7 +39,7 @@ set dbu [$block getDbUnitsPerMicron]
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/5_5_clock_$corner.spef
 }
-set report [open $report_dir/compact_eco.rpt w]
+set report [open $report_dir/routed_eco.rpt w]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source flow/routing.tcl
@@ -91,11 +99,10 @@ proc add_buffer {net loads master name location type} {
 }
 
 # SIGNAL NETS OVER A LIMIT
-# The driver moves to a short net of its own, and a buf_4 beside it drives the old net.
 set signal_buffers 0
 set signal_nets {}
-report_check_types -max_slew -max_capacitance -violators -digits 4 > $report_dir/compact_eco_electrical_before.rpt
-set text [read [open $report_dir/compact_eco_electrical_before.rpt]]
+report_check_types -max_slew -max_capacitance -violators -digits 4 > $report_dir/routed_eco_electrical_before.rpt
+set text [read [open $report_dir/routed_eco_electrical_before.rpt]]
 # The nets are listed before any is changed: a net has several pins in the report.
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} continue
@@ -110,76 +117,90 @@ dict for {net_name entry} $signal_nets {
     puts $report "no cell drives $net_name ($name)"
     continue
   }
-  set loads {}
+  lassign [microns $driver] dx dy
+  set near {}
+  set far {}
   foreach other [$net getITerms] {
-    if {$other ne $driver} { lappend loads $other }
+    if {$other eq $driver} continue
+    lassign [microns $other] x y
+    if {abs($x - $dx) + abs($y - $dy) > $far_load} {
+      lappend far $other
+    } else {
+      lappend near $other
+    }
   }
-  # The buffer takes the loads; the driver keeps the old net, which now holds the buffer.
+  set loads $far
+  if {![llength $far]} {
+    set loads $near
+  }
   add_buffer $net $loads sg13g2_buf_4 eco_drive_$signal_buffers [microns $driver] SIGNAL
-  puts $report [format "buf_4 after %s on %s (%.3f of %.3f at %s)" [[$driver getInst] getName] $net_name $value $limit $name]
+  puts $report [format "buf_4 after %s on %s for %d of %d loads (%.3f of %.3f at %s)" \
+    [[$driver getInst] getName] $net_name [llength $loads] [expr {[llength $near] + [llength $far]}] $value $limit $name]
   incr signal_buffers
 }
 
 # CLOCK NETS WITH A SLOW SINK
-set clock_nets {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= $clock_slew_target} continue
-  set iterm [iterm_named [get_full_name $pin]]
-  set net [$iterm getNet]
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    puts $report "[get_full_name $pin] is on the trunk net [$net getName], left as it is"
-    continue
-  }
-  dict set clock_nets [$net getName] $net
-}
 set clock_buffers 0
-dict for {net_name net} $clock_nets {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    stop "clock net $net_name has no driver"
-  }
-  lassign [microns $driver] dx dy
-  set keyed {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    lassign [microns $iterm] x y
-    lappend keyed [list $y $x $iterm]
-  }
-  set groups {}
-  set group {}
-  set last ""
-  foreach item [lsort -real -index 0 $keyed] {
-    lassign $item y x iterm
-    if {$last ne "" && $y - $last > $clock_group_gap} {
-      lappend groups $group
-      set group {}
+if {$routed_eco_clock_groups} {
+  set clock_nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $clock_slew_target} continue
+    set iterm [iterm_named [get_full_name $pin]]
+    set net [$iterm getNet]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      puts $report "[get_full_name $pin] is on the trunk net [$net getName], left as it is"
+      continue
     }
-    lappend group $item
-    set last $y
+    dict set clock_nets [$net getName] $net
   }
-  lappend groups $group
-  set moved 0
-  foreach group $groups {
-    set nearest 1e9
-    set sx 0.0
-    set sy 0.0
-    foreach item $group {
-      lassign $item y x
-      set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
+  dict for {net_name net} $clock_nets {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      stop "clock net $net_name has no driver"
     }
-    if {$nearest <= $clock_far} continue
-    set n [llength $group]
-    set location [list [expr {$sx / $n}] [expr {$sy / $n}]]
-    add_buffer $net [lmap item $group { lindex $item 2 }] sg13g2_buf_16 eco_clock_$clock_buffers $location CLOCK
-    puts $report [format "buf_16 eco_clock_%d on %s for %d loads at %.0f, %.0f um, %.0f um from the driver at %.0f, %.0f" \
-      $clock_buffers $net_name $n {*}$location $nearest $dx $dy]
-    incr clock_buffers
-    incr moved
-  }
-  if {!$moved} {
-    puts $report "$net_name: every load group lies within $clock_far um of the driver, left as it is"
+    lassign [microns $driver] dx dy
+    set keyed {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [microns $iterm] x y
+      lappend keyed [list $y $x $iterm]
+    }
+    set groups {}
+    set group {}
+    set last ""
+    foreach item [lsort -real -index 0 $keyed] {
+      lassign $item y x iterm
+      if {$last ne "" && $y - $last > $clock_group_gap} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $item
+      set last $y
+    }
+    lappend groups $group
+    set moved 0
+    foreach group $groups {
+      set nearest 1e9
+      set sx 0.0
+      set sy 0.0
+      foreach item $group {
+        lassign $item y x
+        set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      if {$nearest <= $clock_far} continue
+      set n [llength $group]
+      set location [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      add_buffer $net [lmap item $group { lindex $item 2 }] sg13g2_buf_16 eco_clock_$clock_buffers $location CLOCK
+      puts $report [format "buf_16 eco_clock_%d on %s for %d loads at %.0f, %.0f um, %.0f um from the driver at %.0f, %.0f" \
+        $clock_buffers $net_name $n {*}$location $nearest $dx $dy]
+      incr clock_buffers
+      incr moved
+    }
+    if {!$moved} {
+      puts $report "$net_name: every load group lies within $clock_far um of the driver, left as it is"
+    }
   }
 }
 puts $report "signal buffers $signal_buffers, clock buffers $clock_buffers"
@@ -219,15 +240,15 @@ proc legalize_and_route {round} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   puts $report "round $round: rerouted nets [dict size $touched]"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_compact_eco$round.rpt
-  set route_args [list -output_drc $report_dir/compact_eco${round}_drc.rpt -droute_end_iter 30 -verbose 1]
-  route_with_antennas $route_args $report_dir/compact_eco${round}_antennas.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_routed_eco$round.rpt
+  set route_args [list -output_drc $report_dir/routed_eco${round}_drc.rpt -droute_end_iter 30 -verbose 1]
+  route_with_antennas $route_args $report_dir/routed_eco${round}_antennas.rpt
   global_connect
 }
 legalize_and_route 1
 write_checkpoint 5_6_eco
 extract_corners 5_6_eco
-report_worst_slacks "after the compact ECO's first round, extracted" $report_dir/compact_eco_timing.rpt w
+report_worst_slacks "after the routed ECO's first round, extracted" $report_dir/routed_eco_timing.rpt w
 
 # HOLD ON SCAN HOPS
 # A clock pin that the buffers above make earlier can leave a scan hop from it short at
@@ -276,8 +297,8 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts $report [format "clock pins over %.2f ns at the slow corner after the ECO: %d, worst %.3f ns" $clock_slew_target $over $worst]
 close $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/compact_eco_electrical.rpt
-report_clock_tree $report_dir/compact_eco_clock_tree.rpt
-report_worst_slacks "after the compact ECO, extracted" $report_dir/compact_eco_timing.rpt a
-puts [read [open $report_dir/compact_eco.rpt]]
-puts [read [open $report_dir/compact_eco_timing.rpt]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/routed_eco_electrical.rpt
+report_clock_tree $report_dir/routed_eco_clock_tree.rpt
+report_worst_slacks "after the routed ECO, extracted" $report_dir/routed_eco_timing.rpt a
+puts [read [open $report_dir/routed_eco.rpt]]
+puts [read [open $report_dir/routed_eco_timing.rpt]]
