@@ -63,11 +63,13 @@ The clock stage is the base's. The H-tree's root and taps follow the sinks' weig
 Routed ECO
 ----------
 
-The macro columns leave no vertical routing over the macros, so a net with pins on both sides of a macro stack is routed round it. Detailed routing, the routed repair and the SRAM clock stage leave a few such nets that sign-off rejects, and the derivative has one more scripted stage on the routed database, flow/compact/eco.tcl (5_6_eco), between the SRAM clock stage and fill, which the released layouts never build (the final stage starts from the stage that ``FINAL_SOURCE`` names, 5_5_clock by default):
+The macro columns leave no vertical routing over the macros, so a net with pins on both sides of a macro stack is routed round it. Detailed routing, the routed repair and the SRAM clock stage leave a few such nets that sign-off rejects. The routed ECO stage that every layout runs between the SRAM clock stage and fill, flow/routed_eco.tcl (5_6_eco), mends them, and the derivative's settings turn on its clock rule (``routed_eco_clock_groups``):
 
-- a signal pin over its Liberty slew or capacitance limit on the extraction gets a buf_4 on its driver's output, so that the driver, an o21ai_1 for which the kit has no larger cell, no longer drives the detour;
+- a signal net over its Liberty slew or capacitance limit on the extraction gets a buf_4 beside its driver, which takes the loads more than 100 um away (every load when none is), so that a driver such as an o21ai_1, for which the kit has no larger cell, no longer drives the detour;
 - a clock net with a sink over 0.16 ns of slew at the slow corner (sign-off allows 150 ps at the typical corner) has its loads grouped by y, and each group more than 150 um from the driver gets a buf_16 at its centroid;
-- after these are legalized, rerouted and extracted, each scan input under 0.05 ns of hold at the fast corner gets a delay cell in front of it, and any other pin under that margin is listed in reports/compact_eco.rpt.
+- after these are legalized, rerouted and extracted, each scan input under 0.05 ns of hold at the fast corner gets a delay cell in front of it, and any other pin under that margin is listed in reports/routed_eco.rpt.
+
+Run cp2 ran the stage when it was the derivative's own, with a buf_4 that took every load of the net; the far-load rule came later and has not been run on the derivative.
 
 Flow
 ----

@@ -71,8 +71,8 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 
 - On the RTL before the repair, ulr_rx-compact missed the flop-skew target by 3 ps in the clock-tree check (0.603 ns against 0.6 ns, slow corner, run cp2). The routed ECO's clock buffers put their far load groups later; the latest flop is u_combine/g_capture[4].bank_capture[28] at 2.832 ns and the earliest u_seq/clear_addr[2] at 2.229 ns. The miss stays open (signoff/pending, own row); sign-off's own clock checks pass.
 - ulr_rx-compact has no layout of the repaired RTL and no release. `make signoff_compact` on the current commit would build one from revision C's repaired source, which has not been run; its figures above come from run cp2 in the working checkout on the RTL before the repair, where the derivative's stages ran in several sessions of make.
-- The derivative's routed ECO (flow/compact/eco.tcl) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing.
-- flow/compact/eco.tcl repeats steps of the released routed stages: its set-up (checkpoint, SPEF, routing layers and incremental route) follows flow/clock_eco.tcl, its pin-name map flow/route_repair.tcl and its locked legalization flow/eco.tcl (the `duplicates` command lists the three pairs). Sharing them would change released stage scripts, which is left for a change that a release rebuild can check.
+- The routed ECO (flow/routed_eco.tcl, in every layout since commit ff134e3, and the derivative's own stage before it) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing.
+- flow/routed_eco.tcl repeats steps of the other routed stages: its set-up (checkpoint, SPEF, routing layers and incremental route) follows flow/clock_eco.tcl, its pin-name map flow/route_repair.tcl and its locked legalization flow/eco.tcl (the `duplicates` command lists the three pairs). Sharing them would change the earlier stages' scripts and so every stage after them.
 - No second macro arrangement of the derivative was tried: the first pass's overflow came from the scan order, which run cp2 changed, and cp2 closed on the first arrangement.
 - The derivative's pin and macro scripts share their first and last parts with the released ones (flow/pins_head.tcl, flow/pins_tail.tcl, flow/macros_head.tcl). Their pin-region steps still have the same shape with other figures (the `duplicates` command lists one such pair), since each places the pins against its own macros. The base's and the derivative's 2_1 to 2_3 databases and reports built with the shared parts were byte for byte those of the scripts before (base against an empty clone of 02be461, derivative against its run of the same day); the whole release rebuild has not yet been run on them.
 - flow/cts.tcl moves a lone heavy clock gate into an empty half of a sink split. An empty clone of commit 02be461, which holds that change, rebuilt A, B and C with every final DEF and netlist equal to run r7's; no release run has yet been made with it.
@@ -135,7 +135,7 @@ The flow's stages after detailed routing are the routed repair (5_3, extracted e
 
     make THREADS=8 signoff_compact
 
-builds ulr_rx-compact from revision C's source copy in build/compact (`make compact`), runs `signoff run signoff/ulr_rx_compact.toml` into build/signoff/compact and then the own checks into build/checks/compact. `make compact_place` and `make compact_check` stop after placement, and `make handoff_compact` writes and reads back its views. Its flow runs the released stages and one more, the routed ECO flow/compact/eco.tcl (5_6_eco) before fill. The derivative's outline, macro and pin places, scan order and ECO are in flow/compact/; the released stage scripts read them only when FLOW_OVERLAY names flow/compact/settings.tcl, which the released targets leave empty.
+builds ulr_rx-compact from revision C's source copy in build/compact (`make compact`), runs `signoff run signoff/ulr_rx_compact.toml` into build/signoff/compact and then the own checks into build/checks/compact. `make compact_place` and `make compact_check` stop after placement, and `make handoff_compact` writes and reads back its views. Its flow runs the released stages, the routed ECO (5_6_eco) among them with its clock rule turned on. The derivative's outline, macro and pin places and scan order are in flow/compact/; the released stage scripts read them only when FLOW_OVERLAY names flow/compact/settings.tcl, which the released targets leave empty.
 
 ## Releases
 
