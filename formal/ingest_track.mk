@@ -17,6 +17,22 @@ $(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv: rtl/ulr_tr
 	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 234 \
 	  --old "(host_op == OpRead)" --new "({1'b0, host_op[0]} == OpRead)"
 
+# The CORDIC busy mutant drops busy's line from the reset branch, and its tracking unit
+# takes that CORDIC. The step_kept copy also drops the start's step line, so a start
+# during a stray run keeps the stray run's step.
+$(INGEST_TRACK_BUILD)/track_mutants/cordic_busy/ulr_cordic_mutant.sv: rtl/ulr_cordic.sv formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_cordic_mutant --line 66 \
+	  --old "busy    <= 1'b0;" --new ""
+
+$(INGEST_TRACK_BUILD)/track_mutants/cordic_busy/ulr_track_mutant.sv: rtl/ulr_track.sv formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_track_mutant --line 252 \
+	  --old "ulr_cordic u_cordic" --new "ulr_cordic_mutant u_cordic"
+
+$(INGEST_TRACK_BUILD)/track_mutants/cordic_step_kept/ulr_cordic_mutant.sv: \
+  $(INGEST_TRACK_BUILD)/track_mutants/cordic_busy/ulr_cordic_mutant.sv formal/ingest_track_mutate.py
+	python3 formal/ingest_track_mutate.py $< $@ --module ulr_cordic_mutant --line 77 \
+	  --old "step    <= '0;" --new ""
+
 $(INGEST_TRACK_BUILD)/ingest_mutants/fill_en/ulr_ingest_mutant.sv: rtl/ulr_ingest.sv formal/ingest_track_mutate.py
 	python3 formal/ingest_track_mutate.py $< $@ --module ulr_ingest_mutant --line 125 \
 	  --old "store & ~sample_now[0]" --new "1'b1 & ~sample_now[0]"
@@ -26,7 +42,7 @@ $(INGEST_TRACK_BUILD)/ingest_mutants/fill_odd/ulr_ingest_mutant.sv: rtl/ulr_inge
 	  --old "store & sample_now[0]" --new "1'b1 & sample_now[0]"
 
 # TRACK HOST_ACK
-TRACK_HOST_ACK_SOURCES := formal/track_host_ack.sby formal/track_host_ack.sv formal/ingest_track_cells.sv \
+TRACK_HOST_ACK_SOURCES := formal/track_host_ack.sby formal/track_host_ack.sv formal/track_state.ys formal/ingest_track_cells.sv \
   rtl/ulr_regs.sv rtl/ulr_track.sv rtl/ulr_cordic.sv rtl/ulr_clock_gate.sv \
   $(INGEST_TRACK_BUILD)/track_mutants/host_ack/ulr_track_mutant.sv
 
@@ -57,6 +73,27 @@ $(eval $(call track_host_ack_task,point,))
 $(eval $(call track_host_ack_task,miter,$(INGEST_TRACK_BUILD)/track_host_ack_point.stamp))
 $(eval $(call track_host_ack_task,point_without_protocol,))
 $(eval $(call track_host_ack_task,miter_host_op_high,$(INGEST_TRACK_BUILD)/track_mutants/host_op_high/ulr_track_mutant.sv))
+
+# TRACK CORDIC BUSY
+# The host_ack harness with the CORDIC busy checks, on the base only: the ECO patches
+# change neither ulr_cordic.sv nor ulr_track.sv. Every task's model has both units' state
+# tied, so each gets the state check. The miter_step_kept and outputs_step_kept tasks
+# must fail, on the copy that keeps step at a start.
+TRACK_CORDIC_BUSY_SOURCES := formal/track_cordic_busy.sby formal/track_cordic_busy.sv formal/track_host_ack.sv \
+  formal/track_state.ys formal/ingest_track_cells.sv rtl/ulr_regs.sv rtl/ulr_track.sv rtl/ulr_cordic.sv rtl/ulr_clock_gate.sv \
+  $(INGEST_TRACK_BUILD)/track_mutants/cordic_busy/ulr_track_mutant.sv
+
+define track_cordic_busy_task
+$$(INGEST_TRACK_BUILD)/track_cordic_busy_$(1).stamp: $$(TRACK_CORDIC_BUSY_SOURCES) $(2) formal/miter_state_check.py
+	$$(SBY) -f formal/track_cordic_busy.sby $(1) -d $$(INGEST_TRACK_BUILD)/track_cordic_busy_$(1); status=$$$$?; \
+	  $$(call miter_state_check,track_cordic_busy_$(1),track_host_ack,original_state,mutant_state) && exit $$$$status
+	touch $$@
+endef
+
+$(eval $(call track_cordic_busy_task,miter,$(INGEST_TRACK_BUILD)/track_mutants/cordic_busy/ulr_cordic_mutant.sv))
+$(eval $(call track_cordic_busy_task,stray,$(INGEST_TRACK_BUILD)/track_mutants/cordic_busy/ulr_cordic_mutant.sv))
+$(eval $(call track_cordic_busy_task,miter_step_kept,$(INGEST_TRACK_BUILD)/track_mutants/cordic_step_kept/ulr_cordic_mutant.sv))
+$(eval $(call track_cordic_busy_task,outputs_step_kept,$(INGEST_TRACK_BUILD)/track_mutants/cordic_step_kept/ulr_cordic_mutant.sv))
 
 # INGEST FILL_EN
 INGEST_FILL_EN_SOURCES := formal/ingest_fill_en.sby formal/ingest_fill_en.sv formal/ingest_fill_en_shadow.sv formal/ingest_track_cells.sv \
@@ -113,7 +150,7 @@ $$(INGEST_TRACK_BUILD)/$(1)/track_mutants/host_ack/ulr_track_mutant.sv: build/$(
 	python3 formal/ingest_track_mutate.py build/$(1)/src/rtl/ulr_track.sv $$@ --module ulr_track_mutant --line 234 \
 	  --old "(host_op == OpRead)" --new "({host_op[1], 1'b0} == OpRead)"
 
-TRACK_HOST_ACK_SOURCES_$(1) := formal/track_host_ack.sby formal/track_host_ack.sv formal/ingest_track_cells.sv \
+TRACK_HOST_ACK_SOURCES_$(1) := formal/track_host_ack.sby formal/track_host_ack.sv formal/track_state.ys formal/ingest_track_cells.sv \
   build/$(1)/src/design.json $$(INGEST_TRACK_BUILD)/$(1)/track_mutants/host_ack/ulr_track_mutant.sv
 
 $$(INGEST_TRACK_BUILD)/track_host_ack_point_$(1).stamp: $$(TRACK_HOST_ACK_SOURCES_$(1))
@@ -173,10 +210,12 @@ proofs_ingest_track_revisions: \
 # ALL PROOFS
 # The base and every revision.
 proofs_ingest_track: proofs_ingest_track_revisions $(INGEST_TRACK_BUILD)/track_host_ack_point.stamp $(INGEST_TRACK_BUILD)/track_host_ack_miter.stamp \
+  $(INGEST_TRACK_BUILD)/track_cordic_busy_miter.stamp $(INGEST_TRACK_BUILD)/track_cordic_busy_stray.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_words.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_reads.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_point.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_mutant.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_routing.stamp
 
 proofs_ingest_track_negative: $(INGEST_TRACK_BUILD)/track_host_ack_point_without_protocol.stamp \
-  $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_words_other_buffer.stamp \
+  $(INGEST_TRACK_BUILD)/track_host_ack_miter_host_op_high.stamp $(INGEST_TRACK_BUILD)/track_cordic_busy_miter_step_kept.stamp \
+  $(INGEST_TRACK_BUILD)/track_cordic_busy_outputs_step_kept.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_words_other_buffer.stamp \
   $(INGEST_TRACK_BUILD)/ingest_fill_en_point_reads_free.stamp $(INGEST_TRACK_BUILD)/ingest_fill_en_tie_odd_enable.stamp

@@ -1,4 +1,6 @@
-// Miter of the tracking unit and its host_ack mutant behind one register port.
+// Miter of the tracking unit and a mutant of it behind one register port: the host_ack
+// mutant with the checks below, or, with CORDIC_BUSY set, the CORDIC busy mutant with the
+// checks of track_cordic_busy.sv in their place.
 // Each solver step is half a clk period: clk rises on odd steps and falls on even ones.
 module track_host_ack;
 
@@ -273,7 +275,7 @@ module track_host_ack;
 `endif
 
   // STATE PROBES
-  // The proof script ties each to every register and gate latch of its copy, in
+  // track_state.ys ties each to every register and gate latch of its copy, in
   // one order, and ties the tag to the original's tag1_host.
   logic [895:0] original_state;
   logic [895:0] mutant_state;
@@ -288,7 +290,9 @@ module track_host_ack;
 
   assign point_differs = original_tag1_host && ((host_op == 2'd0) != ({host_op[1], 1'b0} == 2'd0));
 
-`ifdef MITER
+`ifdef CORDIC_BUSY
+`include "track_cordic_busy.sv"
+`elsif MITER
   always @(*) begin
     if (step_seen) begin
       assume (!point_differs);
