@@ -6,7 +6,7 @@ source flow/extract.tcl
 # A scripted stage on the routed database after the SRAM clock stage, before fill. Nets
 # whose pins lie on both sides of a macro strip are routed round it, and the routed
 # repair sizes on estimates for the nets that it changes, so a few such nets leave it
-# over a limit. Run r8 left 47 slew and 22 capacitance misses at the slow corner, on
+# over a slew, capacitance or fanout limit. Run r8 left 47 slew and 22 capacitance misses at the slow corner, on
 # scan hops from the grid's capture flops and on lane accumulator outputs (up to 606 fF
 # against 300); run cp2 of the compact derivative left five u_ingest nets from o21ai_1
 # cells, for which the kit has no larger size. Each such net gets a buf_4 beside its
@@ -99,44 +99,65 @@ proc add_buffer {net loads master name location type} {
 }
 
 # SIGNAL NETS OVER A LIMIT
+# Antenna diodes stay on the driver's net and count for no fanout, as in sign-off. The
+# moved loads go to buffers of at most max_fanout loads each, in order of distance, and
+# the driver's nearest loads that would leave it over max_fanout move with them.
+set max_fanout 8
 set signal_buffers 0
 set signal_nets {}
-report_check_types -max_slew -max_capacitance -violators -digits 4 > $report_dir/routed_eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 4 > $report_dir/routed_eco_electrical_before.rpt
 set text [read [open $report_dir/routed_eco_electrical_before.rpt]]
 # The nets are listed before any is changed: a net has several pins in the report.
+set kind ""
 foreach line [split $text "\n"] {
-  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} continue
+  regexp {^max (slew|capacitance|fanout)$} $line -> kind
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+\s+)?\(VIOLATED\)} $line -> name limit value]} continue
   set net [[iterm_named $name] getNet]
   if {[$net getSigType] eq "CLOCK" || [dict exists $signal_nets [$net getName]]} continue
-  dict set signal_nets [$net getName] [list $net $name $limit $value]
+  dict set signal_nets [$net getName] [list $net $name $limit $value $kind]
 }
 dict for {net_name entry} $signal_nets {
-  lassign $entry net name limit value
+  lassign $entry net name limit value kind
   set driver [driver_of $net]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
     puts $report "no cell drives $net_name ($name)"
     continue
   }
   lassign [microns $driver] dx dy
-  set near {}
-  set far {}
+  set keyed {}
   foreach other [$net getITerms] {
-    if {$other eq $driver} continue
+    if {$other eq $driver || [[[$other getInst] getMaster] getName] eq $antenna_diode} continue
     lassign [microns $other] x y
-    if {abs($x - $dx) + abs($y - $dy) > $far_load} {
-      lappend far $other
+    lappend keyed [list [expr {abs($x - $dx) + abs($y - $dy)}] $other]
+  }
+  if {$kind eq "fanout" && [llength $keyed] <= $max_fanout} {
+    puts $report "$net_name: fanout $value with diodes, [llength $keyed] without, left as it is"
+    continue
+  }
+  set keep {}
+  set moved {}
+  foreach item [lsort -real -index 0 $keyed] {
+    if {[lindex $item 0] > $far_load} {
+      lappend moved [lindex $item 1]
     } else {
-      lappend near $other
+      lappend keep [lindex $item 1]
     }
   }
-  set loads $far
-  if {![llength $far]} {
-    set loads $near
+  if {![llength $moved]} {
+    set moved $keep
+    set keep {}
   }
-  add_buffer $net $loads sg13g2_buf_4 eco_drive_$signal_buffers [microns $driver] SIGNAL
-  puts $report [format "buf_4 after %s on %s for %d of %d loads (%.3f of %.3f at %s)" \
-    [[$driver getInst] getName] $net_name [llength $loads] [expr {[llength $near] + [llength $far]}] $value $limit $name]
-  incr signal_buffers
+  while {[llength $keep] + ([llength $moved] + $max_fanout - 1) / $max_fanout > $max_fanout} {
+    set moved [linsert $moved 0 [lindex $keep end]]
+    set keep [lrange $keep 0 end-1]
+  }
+  for {set first 0} {$first < [llength $moved]} {incr first $max_fanout} {
+    set loads [lrange $moved $first [expr {$first + $max_fanout - 1}]]
+    add_buffer $net $loads sg13g2_buf_4 eco_drive_$signal_buffers [microns $driver] SIGNAL
+    puts $report [format "buf_4 eco_drive_%d after %s on %s for %d of %d loads (%.3f of %.3f at %s)" \
+      $signal_buffers [[$driver getInst] getName] $net_name [llength $loads] [llength $keyed] $value $limit $name]
+    incr signal_buffers
+  }
 }
 
 # CLOCK NETS WITH A SLOW SINK
