@@ -85,10 +85,11 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - The block carries no metal fill, and its metal densities lie under the kit's global minimum on every layer (doc/integration.rst, metal fill). The chip's fill step must cover the block.
 - flow/synth.tcl stops at LANES = 1, where u_lane1 is missing, on a log command that this Yosys lacks; `make synth_lanes` supplies the command. The flow script is left as released so that the base rebuilds unchanged.
 - Metal1 carries pin access and the rails only.
-- Four mutants survive the sign-off mutant check. No legal port sequence was found that shows any of them, so the bench has no new run for them, and each is proven equal to the original at its module's outputs with SymbiYosys (`make proofs_ingest_track` and `make proofs_combine_seq`, outside CI). formal/README.rst gives every assumption, the run times and the runs that must fail, which did.
+- Up to five mutants survive the sign-off mutant check, depending on the run. No legal port sequence was found that shows any of them, so the bench has no new run for them, and each is proven equal to the original at its module's outputs with SymbiYosys (`make proofs_ingest_track` and `make proofs_combine_seq`, outside CI). formal/README.rst gives every assumption, the run times and the runs that must fail, which did.
   - u_ingest.store stuck at 1 in the even write enable (base, revision B): the mutant's extra writes never reach a word that a lane reads (k-induction at 12, 24 and 4 steps on the original block, with the extra writes as a shadow that a 1-step induction miter ties to the generated mutant). It assumes rst_n released as the synchronizer releases it with scan_mode low, scan inputs at 0, equal bank contents at the start, and free inputs in place of the sample FIFO, memories, register block and the units downstream.
   - host_op bit 0 stuck at 0 in u_track's read compare (all three): equal at the tracking unit's outputs (PDR invariant and an 8-step k-induction miter), assuming the register port's protocol (reg_req held until reg_ack, then low), one free read-data input for both copies, and an estimate's user below 48, as the sequencer's scan of users 0 to 47 gives it (without that, the 48-word repetition array is read out of range and the two copies differ in X).
   - the ``|capture_tag`` term of u_combine's clock-gate enable inverted (all three): equal at the combiner's outputs (8-step k-induction), assuming reset low in the first step, no sum while a result is held (the combiner's own overrun assertion), the grid write port compared only while a grid bank is enabled, and the clock-gate cell's function.
+  - u_cordic.busy without its reset (base): equal at the tracking unit's outputs (8-step k-induction on the host_ack model, with the CORDIC's state asserted equal while a tracking update waits for it), under the host_ack proof's assumptions. Run r8's sign-off left it a survivor; the continuous-integration run of commit 3776616 found it equivalent by the tool's own check.
   - u_seq.pass_gated without its reset (revisions B and C): equal at the sequencer's outputs with window_off compared only outside reset (8-step k-induction), and the lanes never clock window_off in the step after a reset (4-step k-induction), with scan_mode and scan_en low.
   Each proof reads the RTL of every revision in which its mutant survives (u_combine is the same file in all three, and u_seq and u_lane the same in B and C). The runs that must fail are in make for the base; some were run once on the revisions by hand (formal/README.rst). The proofs are on single modules, at LANES = 2 and in functional mode; scan shift and capture are not covered, and the first mutant makes extra memory writes, so it is equal in function and not in power.
 - The sign-off bench builds only LANES = 2. LANES = 1 runs the same twelve cases in `make bench_lanes1`, with results from the model at that size, and is synthesized by `make synth_lanes` but not laid out.
