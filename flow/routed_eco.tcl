@@ -226,6 +226,39 @@ if {$routed_eco_clock_groups} {
 }
 puts $report "signal buffers $signal_buffers, clock buffers $clock_buffers"
 
+# SETUP ON THE LAST PATHS
+# Run r9's sign-off missed setup by 0.024 ns on one path of u_combine's accumulator,
+# addend_re[3] to acc_re[30], whose first 0.8 ns were two buf_4 in series, the first
+# driving 0.23 pF. Every buffer on a path under setup_margin_eco at the slow corner on
+# the flow's extraction (which reads about 0.2 ns below sign-off) takes the next larger
+# size, and moves and is routed again like the cells added above.
+set setup_margin_eco 0.0
+set resized {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_margin_eco] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_buf_(1|2|4)$} [[$inst getMaster] getName] -> size]} continue
+    if {[dict exists $resized [$inst getName]] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set larger sg13g2_buf_[expr {$size * 2}]
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    dict set resized [$inst getName] $larger
+    lappend added $inst
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+    puts $report [format "%s to %s on the path to %s (slack %.3f ns)" [$inst getName] $larger \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+puts $report "buffers upsized on setup paths [dict size $resized]"
+
 # LEGALIZE AND REROUTE
 # Only the added buffers may move. The nets with a non-default rule go again with the
 # changed ones, as in the SRAM clock stage, since the router may rip them up as
