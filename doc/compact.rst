@@ -67,6 +67,7 @@ The macro columns leave no vertical routing over the macros, so a net with pins 
 
 - a signal net over its Liberty slew or capacitance limit on the extraction gets a buf_4 beside its driver, which takes the loads more than 100 um away (every load when none is), so that a driver such as an o21ai_1, for which the kit has no larger cell, no longer drives the detour;
 - a clock net with a sink over 0.16 ns of slew at the slow corner (sign-off allows 150 ps at the typical corner) has its loads grouped by y, and each group more than 150 um from the driver gets a buf_16 at its centroid;
+- every buffer on a path under zero setup slack at the slow corner on the flow's extraction takes the next larger size;
 - after these are legalized, rerouted and extracted, each scan input under 0.05 ns of hold at the fast corner gets a delay cell in front of it, and any other pin under that margin is listed in reports/routed_eco.rpt.
 
 Run cp2 ran the stage when it was the derivative's own, with a buf_4 that took every load of the net; the far-load rule came later and has not been run on the derivative.

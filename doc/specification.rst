@@ -476,7 +476,7 @@ The flow (flow/cts.tcl) builds this structure, with the taps placed by where the
 - The SRAMs keep a branch of their own from the end of the feed, with delay buffers that put them 0.35 ns ahead of the registers' mean. After routing, the repair stage moves any SRAM that has left its window back in.
 - The router can rip up the double-width nets as neighbours of a changed net and leave them open without reporting a violation. After the routed repair, every net with a non-default rule is therefore routed again as a net of its own, and the ECO stage does the same.
 - A last stage sets the SRAM offsets once more on the extraction of the rerouted trunk, measured as the clock-tree check measures them (late arrivals at the slow corner). It moves an SRAM that lies within 0.03 ns of the window's edges towards 0.35 ns by a delay buffer of its own branch.
-- The routed ECO (flow/routed_eco.tcl) then buffers any signal net that the routed stages leave over its slew or capacitance limit on the extraction. A buf_4 beside the driver takes the loads more than 100 um away, so the near loads keep their timing. Scan hops between the chains' columns and some lane outputs cross a macro row and are routed round it (run r8: 47 slew and 22 capacitance misses, up to 606 fF against 300). A scan input that the change leaves under 0.05 ns of hold at the fast corner gets a delay cell.
+- The routed ECO (flow/routed_eco.tcl) then buffers any signal net that the routed stages leave over its slew or capacitance limit on the extraction. A buf_4 beside the driver takes the loads more than 100 um away, so the near loads keep their timing. Scan hops between the chains' columns and some lane outputs cross a macro row and are routed round it (run r8: 47 slew and 22 capacitance misses, up to 606 fF against 300). Every buffer on a path under zero setup slack at the slow corner on the flow's extraction takes the next size (run r9: a 0.024 ns miss behind two buf_4 in series at the start of u_combine's accumulator add). A scan input that the changes leave under 0.05 ns of hold at the fast corner gets a delay cell.
 
 On run r5, routed and extracted at the slow corner with late arrivals, the flop skew is 0.450 ns, the largest insertion delay 2.620 ns and the SRAM offsets 0.28 to 0.40 ns (clock-tree check). The old tree of run r2e, the tool's own tree behind a feed, read 0.647 ns of skew once routed.
 

@@ -1,0 +1,67 @@
+Run r9, the repaired RTL with its u_track registers, and the routed ECO stage
+=============================================================================
+
+Run r9 is ``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` in an empty checkout of commit 3776616, the RTL of run r8 with the two u_track paths registered (commits 5b92e0d and 487a34b). During its detailed routing the flow gained a routed ECO stage for every layout (commit ff134e3 and the two after it), and the checkout was brought forward to each of them before that stage ran. The stages before it are those of commit 3776616, whose scripts the later commits leave unchanged, so the stamps kept them. The compact derivative's run cp3 and the mutant proofs ran beside it.
+
+Up to the routed repair
+-----------------------
+
+Synthesis gave 36,820 cells with the macros, against 37,018 in run r8. Global routing had no overflow (Metal2 37.1%, Metal3 25.1%, Metal4 24.3%, Metal5 4.2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - slow setup WNS
+     - note
+   * - 5_1 global route
+     - 471 s
+     - -0.304 ns
+     - u_lane0 and u_combine -0.304 ns, u_track +0.010 ns (r8: -0.209 ns); 0 overflow
+   * - 5_2 detailed route
+     - 3,810 s
+     - -0.746 ns (extracted)
+     - worst u_combine/grid_wdata[1], behind five buf_1 in series that placement's repair put on read_select[3]
+   * - 5_3 routed repair
+     - 1,668 s
+     - -0.251 ns (extracted after the reroute)
+     - "Unable to repair all setup violations" (RSZ-0062) at u_combine/acc_im[31]; fast hold -0.039 ns on the flow's extraction
+   * - 5_4 trunk reroute, 5_5 SRAM clock stage
+     - 655 s, 406 s
+     -
+     -
+
+The routed repair's u_track registers did what run r8 asked of them: no u_track path was among the failing ones after detailed routing.
+
+Electrical misses
+-----------------
+
+Run r8's sign-off failed on 47 slew and 22 capacitance pins. We read the nets on run r9's global-route database. The scan chains follow the columns order (flow/scan_stitch.tcl), so neighbours in a chain share an x and may lie anywhere in y, and a hop in the east part of the block goes round the grid and tracking column. Of the nets with pins more than 700 um apart, most are such hops from capture flops (half-perimeter up to 1,364 um on a sdfrbpq_1). The routed repair sizes them on estimates and upsizes drivers on the extraction; a flop with 0.6 pF of detour cannot be upsized far enough, and the kit has no larger o21ai or a221oi at all.
+
+After 5_3 the flow's extraction listed 8 slew and 5 capacitance pins over their limits, and 12 fanout lines. Each fanout line counted antenna diodes; without them every one of those nets has at most 8 loads, which is how sign-off counts.
+
+The fix is the routed ECO stage flow/routed_eco.tcl (5_6_eco), formerly the compact derivative's own stage, now run by every layout. A net over a slew, capacitance or fanout limit (fanout without diodes) gets a buf_4 beside its driver for the loads more than 100 um away, so the near loads, usually the functional ones, keep their timing. On run r9's 5_5 database it added 8 buffers, on 3 slew and 5 capacitance nets, for example::
+
+   buf_4 eco_drive_0 after u_combine/demap_bank0\[2\]$_DFF_PN0_ on u_combine/demap_bank0\[2\] for 1 of 2 loads (3.286 of 2.507 at u_track/repetition[315]$_DFFE_PN0P_/SCD)
+   buf_4 eco_drive_6 after u_combine/g_capture\[0\].bank_capture\[24\]$_DFF_PN0_ on u_combine/g_capture\[0\].bank_capture\[24\] for 2 of 2 loads (0.627 of 0.600 at u_combine/g_capture[0].bank_capture[24]$_DFF_PN0_/Q)
+   net18782: fanout 15 with diodes, 6 without, left as it is
+
+Sign-off of that database (the first one of run r9)::
+
+   FAIL  electrical   19 of 20 items passed, 289 s
+           fail pending/*: nothing fails under the pending row ulr_rx:electrical: remove the row
+   OPEN  slack        35 of 36 items passed, 290 s
+           fail setup/func/slow_1p08V_125C: -0.024407 ns (at least 0), u_combine/addend_re[3]$_DFFE_PN0P_/Q to u_combine/acc_re[30]$_DFFE_PN0P_/D; 1 of 10581 endpoints miss
+
+So every slew, capacitance and fanout limit was met at every corner, and only the pending row failed. design, size, structure, placement, antenna, grid, crossings, equiv, bench, coverage, parasitics, corners, rtl, constrained, clocks, exceptions, sdc, macros, routing, power and lvs passed. The run was stopped there, with DRC, gate-level simulation, mutants and IR still running and revision B in its routing stage, for the setup fix below.
+
+The last setup path
+-------------------
+
+The one failing path started with two buf_4 in series on addend_re[3], the first driving 0.23 pF with fanout 7, 0.80 ns between them. The rest is the 32-bit accumulator add of u_combine, rippled through a221oi_1 and o21ai_1 cells that the kit has in one size only. A synthesis trial with ABC's delay target at 6.0 and 5.0 ns changed nothing on this path (ABC reads it as 5.68 ns without wires and keeps the ripple), so the fix went into the routed ECO: every buffer on a path under zero slack at the slow corner on the flow's extraction, which reads about 0.22 ns below sign-off here (-0.247 against -0.024 ns), takes the next size and is legalized and routed again. On the 5_5 database that upsized 17 buffers on the paths to u_combine acc_re[28], [30] and [31], u_lane0 derotate_im_carry[8] and u_regs cycles_max.
+
+Second pass
+-----------
+
+The checkout was brought to commit a356f0d (the upsizing and the pending rows removed), and ``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` ran again from the routed ECO stage, with the earlier stages kept by their stamps.
