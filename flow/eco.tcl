@@ -444,6 +444,22 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+# A leaf whose sinks already have a slow clock edge in the start is passed over. In run
+# r9 revision B's u_seq/pass_gated joined a leaf of u_lane0 whose read_done[2] then had
+# 174 ps of clock slew at the typical corner, against sign-off's 150 ps.
+set leaf_slew_limit 0.15
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    if {[string match *dbBTerm* $iterm]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 set clock_nets {}
 foreach entry $eco_clocks {
   lassign $entry name source
@@ -462,7 +478,7 @@ foreach entry $eco_clocks {
   set best NULL
   set best_distance 0
   foreach leaf [clock_leaves $root] {
-    if {[llength [net_loads $leaf]] >= 8} continue
+    if {[llength [net_loads $leaf]] >= 8 || [leaf_slew $leaf] > $leaf_slew_limit} continue
     set driver [net_driver $leaf]
     if {$driver eq "NULL"} continue
     set distance [distance_to $driver $x $y]
@@ -762,6 +778,20 @@ foreach name [dict keys $near_limit] {
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
   puts "$name: [llength $pins] new loads behind $buffer"
   incr load_buffers
+
+  # The driver's net is routed again with the buffer on it, and in run r9 two such nets
+  # of revision B came out at 0.30 pF from 0.18 in the start. The driver takes the next
+  # size too, where the kit has one (a sdfrbpq_2 may drive 0.6 pF).
+  set driver_inst [$driver getInst]
+  if {[regexp {^(.*_)([0-9]+)$} [[$driver_inst getMaster] getName] -> stem size]} {
+    set larger [[ord::get_db] findMaster $stem[expr {$size * 2}]]
+    if {$larger ne "NULL"} {
+      $driver_inst swapMaster $larger
+      dict set resized [$driver_inst getName] 1
+      foreach iterm [$driver_inst getITerms] { touch [$iterm getNet] }
+      puts "$name: driver [$driver_inst getName] resized to [$larger getName]"
+    }
+  }
 }
 if {$load_buffers} { legalize_new_cells }
 
