@@ -444,20 +444,23 @@ proc clock_leaves {net} {
   return $leaves
 }
 
-# A leaf whose sinks already have a slow clock edge in the start is passed over. In run
-# r9 revision B's u_seq/pass_gated joined a leaf of u_lane0 whose read_done[2] then had
-# 174 ps of clock slew at the typical corner, against sign-off's 150 ps.
-set leaf_slew_limit 0.15
-proc leaf_slew {net} {
-  set worst 0.0
+# A leaf is routed again whole once it gains a sink, so a leaf with a far sink can come
+# back with a longer detour to it. In run r9 revision B's u_seq/pass_gated joined a leaf
+# whose u_lane0/read_done[2] lay far from the other sinks, and its clock slew at the
+# typical corner went from 91 to 175 ps, against sign-off's 150. Leaves with every sink
+# within leaf_span um of the driver come first; the others serve only when none of
+# those has room.
+set leaf_span 150.0
+proc leaf_compact {net} {
+  global leaf_span dbu
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} { return 0 }
+  lassign [$driver getAvgXY] found x y
   foreach iterm [net_loads $net] {
     if {[string match *dbBTerm* $iterm]} continue
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {[llength $pin]} {
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
+    if {[distance_to $iterm $x $y] > $leaf_span * $dbu} { return 0 }
   }
-  return $worst
+  return 1
 }
 
 set clock_nets {}
@@ -477,15 +480,19 @@ foreach entry $eco_clocks {
   }
   set best NULL
   set best_distance 0
-  foreach leaf [clock_leaves $root] {
-    if {[llength [net_loads $leaf]] >= 8 || [leaf_slew $leaf] > $leaf_slew_limit} continue
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL"} continue
-    set distance [distance_to $driver $x $y]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach pass {compact any} {
+    foreach leaf [clock_leaves $root] {
+      if {[llength [net_loads $leaf]] >= 8} continue
+      if {$pass eq "compact" && ![leaf_compact $leaf]} continue
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL"} continue
+      set distance [distance_to $driver $x $y]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
+    if {$best ne "NULL"} break
   }
   if {$best eq "NULL"} { stop "no clock leaf of [lindex $source 1] has room for $name" }
   set sx 0.0
