@@ -48,3 +48,10 @@ r8-grt,d0f57df,5_1_grt,-0.421,,0.055,0,,,repaired RTL (clk-stopped reset handsha
 r8-route,d0f57df,5_2_route,-0.784,-43.749,0.066,0,,,detailed route 5619 s beside other runs; 242 failing endpoints extracted; worst u_track/repetition[265]
 r8-repair,d0f57df,5_3_repair,-0.540,-5.433,-0.014,0,,,routed repair could not repair all setup violations (RSZ-0062); fast hold -0.014 ns in the flow's extraction
 r8-signoff,d0f57df,signoff,-0.276,,,0,,,base sign-off incomplete at the session's end: slack fails (12 endpoints; u_track angle to advance and user to repetition) and electrical fails (47 slew and 22 capacitance pins at u_combine capture flops and lane accumulators); LVS crossings equiv bench pass; DRC not finished
+r9-grt,3776616,5_1_grt,-0.304,,0.037,0,,,u_track registered: u_track +0.010 ns; u_lane0 and u_combine -0.304 ns; 36820 cells after synthesis; runs/signoff-r9.rst
+r9-route,3776616,5_2_route,-0.746,-5.905,0.015,0,,,detailed route 3810 s; worst u_combine/grid_wdata[1] behind five buf_1 from placement's repair
+r9-repair,3776616,5_3_repair,-0.251,-0.878,-0.039,0,,,routed repair 1668 s; RSZ-0062 at u_combine/acc_im[31]; 8 slew and 5 capacitance pins left on the flow's extraction
+r9-eco1,2c75aa6,5_6_eco,-0.247,-0.789,-0.013,0,,,first routed ECO: 8 buf_4 for far loads; sign-off then passed electrical and missed setup by 0.024 ns (u_combine addend_re[3] to acc_re[30])
+r9-eco2,a356f0d,5_6_eco,-0.174,-0.300,-0.013,0,4,761838,routed ECO with 17 buffers upsized on setup paths; 46666 cells without fill; 50.6% with macros
+r9-signoff,a356f0d,signoff,0.064,0.000,0.038,0,0,761838,ulr_rx SIGNOFF PASS (28 checks); 42.66 mW; IR 0.10% VDD 0.08% VSS; own checks pass (clock tree 2.417 ns insertion and 0.298 ns skew)
+cp3-signoff,f88c68d,signoff,-0.411,,,0,,,ulr_rx-compact on the repaired RTL (THREADS=6): setup fails on u_combine addend_im[0] to acc_im[30] (4 endpoints); flow's extraction -0.599 ns after the routed ECO

@@ -65,3 +65,54 @@ Second pass
 -----------
 
 The checkout was brought to commit a356f0d (the upsizing and the pending rows removed), and ``make THREADS=8 SIGNOFF_FLAGS=--record signoff`` ran again from the routed ECO stage, with the earlier stages kept by their stamps.
+
+The routed ECO's first extraction read -0.174 ns of slow setup (from -0.247 ns), with 8 buffers for far loads and 17 buffers upsized. Its second extraction, in the same session, read -0.970 ns; as noted for the compact derivative's stage, that reading is not one to trust, and the final stage's own extraction gives the -0.174 ns again.
+
+Sign-off of the base on the second pass::
+
+   PASS  electrical   19 of 19 items passed, 211 s
+   PASS  slack        36 of 36 items passed, 213 s
+   PASS  drc          3 of 3 items passed, 2471 s
+   SIGNOFF PASS ulr_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r8 (d0f57df)
+     - r9 (a356f0d)
+   * - setup slack, slow corner
+     - -0.276 ns
+     - +0.064 ns
+   * - hold slack, fast corner
+     - not read
+     - +0.038 ns
+   * - pins over slew, capacitance
+     - 47, 22
+     - 0, 0
+   * - cells after synthesis
+     - 37,018
+     - 36,810 (sign-off's count)
+   * - standard cells without fill
+     -
+     - 46,666 (1,507 clock, 230 hold, 681 antenna)
+   * - power, workload run, typical corner
+     -
+     - 42.66 mW
+   * - static IR drop
+     -
+     - 0.10% of VDD, 0.08% of VSS
+
+The lock check reads N/A in an empty checkout, which has no lock folder beside it; `signoff run signoff/ulr_rx.toml --only lock` in the working checkout passed. The own checks ran on the base's final database in a copy of the run's build folder (`make -k own_checks`): four-state simulation, scan shift through all 8 chains (4,777 flops), the clock-tree check (insertion 2.417 ns, flop skew 0.298 ns, every SRAM clock 0.301 to 0.418 ns early), the targets check (turnaround 5 cycles, symbol time 26,669 cycles, final utilization 50.48%) and the scan-chain check all pass.
+
+Revisions B and C
+-----------------
+
+Revision B, built by the same run on this base, failed two checks of its sign-off::
+
+   FAIL  electrical   17 of 19 items passed, 216 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_seq/pass_power[9]$_DFFE_PN0P_/Q 301.5 fF (at most 300), u_regs/cycles_max[5]$_DFF_PN0_/Q 301.4 fF (at most 300)
+   FAIL  clocks       14 of 16 items passed, 395 s
+           fail slew/func/typ_1p20V_25C: 173.98 ps (at most 150), u_lane0/read_done[2]$_DFF_PN0_/CLK; 1 of 4784 pins over
+
+Both capacitance nets were near their limit in the start (0.176 and 0.168 pF), so the ECO stage hung the new loads off a buffer beside the driver, but the driver's net was routed again whole and came out at 0.30 pF. u_seq/pass_gated joined the clock leaf of u_lane0/read_done[2], which lay far from that leaf's other sinks; rerouted, its clock slew at the typical corner rose from 91 to 175 ps (timing of both final databases on sign-off's SPEF). Commits 8ee150f and 24003f6 change the ECO stage: the driver of a near-limit net that gains a load buffer takes the next size (sdfrbpq_1 to sdfrbpq_2, whose limit is 0.6 pF), and a new flop prefers a clock leaf whose sinks all lie within 150 um of its driver.
