@@ -4,19 +4,19 @@ ulr_rx is one carrier of an NB-IoT multi-user uplink receiver for a regenerative
 
 ![layout](doc/layout.png)
 
-The picture is the routed GDS of run r5 (flow of commit 49a66fd; runs r6 and r7 rebuilt the same layout byte for byte), drawn by flow/layout_picture.py: sample banks in the south and north rows, grid and tracking memories in the east column, the lanes and the rest of the logic in the band between them.
+The picture is the routed GDS of run r9's base (commit a356f0d), drawn by flow/layout_picture.py: sample banks in the south and north rows, grid and tracking memories in the east column, the lanes and the rest of the logic in the band between them.
 
 ## Status
 
-The RTL was repaired after release 1.2: a chan_rst_n pulse while clk is stopped, and terminals that send NPUSCH format 1 on one subcarrier as 3GPP TS 36.211 defines it (see the changes after freeze below). The repaired design is not yet signed off. Run r8, one `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout of commit d0f57df, laid out the base on the repaired RTL (runs/signoff-r8.rst). Global routing had no overflow, but the base's sign-off fails setup (-0.276 ns at the slow corner on 12 endpoints, all in u_track: the new phase step of the tracking update and the repetition array's write) and the electrical check (slew and capacitance at u_combine's capture flops and two lane accumulators); LVS, crossings (with the FIFO's new handshake), equivalence, bench, coverage and power pass, and DRC had not finished when the run was stopped. Revisions B and C were not laid out again before the stop. Commits 5b92e0d and 487a34b register the two u_track paths without changing an output, and have not been laid out.
+The base (revision A) of the repaired RTL is signed off: run r9, `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout brought to commit a356f0d before its routed ECO stage ran (runs/signoff-r9.rst), gave SIGNOFF PASS for ulr_rx (28 checks), with setup slack +0.064 ns at the slow corner, hold slack +0.038 ns at the fast corner and no pin over a slew, capacitance or fanout limit. The own checks on its final database pass (four-state simulation, scan shift through all 8 chains, clock tree, targets and scan chains). The flow scripts of the base's stages are the same at the current commit.
 
-On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items, 99.4% of lines and 98.9% of branches, 28 of 30 and 19 of 20 mutants caught), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 9fea056 with an empty HOME in 1,313 s.
+Revisions B and C of the repaired RTL are not signed off. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched; the ECO stage now sizes up the drivers of such nets and avoids clock leaves with a far sink (commits 8ee150f and 24003f6). REVISIONS_STATUS
 
-Release 1.2 (commit c51bf52, run r7) is the last signed-off layout of all three revisions, on the RTL before the repair: run r7, one `make THREADS=8 signoff` in an empty checkout of that commit, gave SIGNOFF PASS for the base (revision A, ulr_rx, 30 checks), revision B (ECO 1, ulr_rx-eco1, 31 checks) and revision C (ECO 2, ulr_rx-eco2, 31 checks), every own check passed, and `make handoff` wrote and read back the views of all three (runs/signoff-r7.rst).
+The compact derivative ulr_rx-compact was laid out on the repaired RTL in run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact` in an empty checkout, brought to commit f88c68d before its routed ECO stage): its sign-off fails setup by 0.411 ns on four endpoints of u_combine's accumulator add (addend_im[0] to acc_im[30]), the same adder that bounds the base, which the compact's longer wires make slower. It stays open in signoff/pending; its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
 
-The figures in the targets table come from run r7 at commit c51bf52, on the RTL before the repair, unless a row names another run.
+On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). CI_STATUS
 
-The compact derivative ulr_rx-compact (revision C's function on a 2,274.72 x 1,534.68 um die, 3.491 mm2, doc/compact.rst) takes revision C's source copy, which now carries the repairs, but it has not been laid out again since them. On the RTL before the repair it has a signed-off layout from run cp2 (runs/compact-floorplan.rst): the sign-off run of `make THREADS=8 signoff_compact`, in the working checkout at commit 9f61d72, gave SIGNOFF PASS (29 checks), with its figures recorded in runs/signoff.csv; the target as a whole exits with an error, because one own check fails. Of the own checks on its final database, four-state simulation, scan shift through all 8 chains, the targets check and the scan-chain check pass, and the clock-tree check fails on flop skew: 0.603 ns against 0.6 ns (insertion 2.832 ns against 3.0, every SRAM clock 0.316 to 0.423 ns early). `make handoff_compact` wrote its views and the read-back passed. Its figures: setup slack +0.153 ns and hold slack +0.074 ns worst at sign-off, 41.2 mW on the workload run at the typical corner (the base 42.0 mW), static IR drop 0.11% of VDD and 0.14% of VSS with supplies ideal at every TopMetal1 pin shape (the base 0.11% of each), 44,155 cells without fill and 63.6% of the core with the macros. The first full pass, stitched in the released scan order, overflowed global routing over the macros and was stopped; run cp2 stitches in strips and adds a routed ECO stage for nets routed round the macro columns.
+Release 1.2 (commit c51bf52, run r7) is the last release, signed off for all three revisions on the RTL before the repair (runs/signoff-r7.rst).
 
 
 RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Changes after freeze, each with its reason (the first two in commit 97b21cb, the others in commits 8c137cc to 4288ce7):
@@ -28,32 +28,33 @@ RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1
 
 ## Targets
 
-Run r7 at commit c51bf52: the base (A), whose final database is byte for byte that of runs r5 and r6 (flow of commit 49a66fd on the RTL of 97b21cb), revision B (ECO 1 on A) and revision C (ECO 2 on B), both byte for byte as in run r6. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
+The base (A) is run r9 at commit a356f0d; revisions B and C are REV_RUN. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
 
 | target | specification | A (base) | B (ECO 1) | C (ECO 2) |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | +0.122 ns | +0.122 ns | +0.121 ns |
-| hold, slow, typical and fast corners | met | +0.040 ns worst (fast corner), both modes | +0.040 ns | +0.040 ns |
-| shift mode, 40 ns scan clocks | met | met at every corner | met | met |
-| slew, capacitance, fanout | kit and macro limits | no pin over at any corner; worst SRAM input slew 0.502 ns against 0.595 | no pin over | no pin over |
-| RTL comparison, equivalence | every register | pass, nothing unmatched | pass (patched RTL) | pass (patched RTL) |
+| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | +0.064 ns | B_SETUP | C_SETUP |
+| hold, slow, typical and fast corners | met | +0.038 ns worst (fast corner), both modes | B_HOLD | C_HOLD |
+| shift mode, 40 ns scan clocks | met | met at every corner | B_SHIFT | C_SHIFT |
+| slew, capacitance, fanout | kit and macro limits | no pin over at any corner | B_ELEC | C_ELEC |
+| clock-pin slew | 150 ps at the typical corner (sign-off) | met | B_CLK | C_CLK |
+| RTL comparison, equivalence | every register | pass, nothing unmatched | B_EQ | C_EQ |
 | symbol time, LANES = 2 | 30,000 cycles at most | 26,669 cycles (bench, workload) | 26,669 | 26,669 |
-| LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 26,335 cells after synthesis of the repaired RTL (`make synth_lanes`); not laid out | | |
-| user turnaround | 9 cycles at most | 5 cycles (targets check) | 5 | 5 |
-| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | checked | checked |
-| cells | about 32,000 | 34,574 after synthesis (4,335 flops, 40 clock gates); 44,016 placed without fill, of which 1,390 clock, 239 hold and 529 antenna cells | 44,146 placed (4,342 flops) | 44,218 placed (4,344 flops) |
-| ECO cells added, moved | 150 and 200 at most, each against its start | | 124 added, 0 moved, 17 removed | 52 added, 0 moved, 5 removed |
-| outline | 3:2 at 46% | 2,534.40 x 1,689.66 um core, 46.2% at synthesis, 49.4% routed with macros | same outline, 49.4% | same outline, 49.4% |
-| pin edges, clock entry | west, east, south, SW corner | as planned (targets and floorplan checks) | as planned, frozen | as planned, frozen |
-| insertion delay | 3.0 ns at most | 2.620 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | 2.622 ns | 2.622 ns |
-| flop skew | 0.6 ns at most | 0.450 ns (clock-tree check) | 0.452 ns | 0.454 ns |
-| SRAM clock offset | 0.25 to 0.45 ns early | 0.283 to 0.400 ns, all 10 inside (clock-tree check) | 0.285 to 0.398 ns | 0.290 to 0.398 ns |
+| LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 26,335 cells after synthesis (`make synth_lanes`); not laid out | | |
+| user turnaround | 9 cycles at most | 5 cycles (targets check) | B_TURN | C_TURN |
+| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | B_TURN2 | C_TURN2 |
+| cells | about 32,000 | 36,810 after synthesis (4,777 flops, 40 clock gates); 46,666 placed without fill, of which 1,507 clock, 230 hold and 681 antenna cells | B_CELLS | C_CELLS |
+| ECO cells added, moved | 150 and 200 at most, each against its start | | B_ECO | C_ECO |
+| outline | 3:2 at 46% | 2,534.40 x 1,689.66 um core, 47.3% at synthesis with scan, 50.5% routed with macros | same outline | same outline |
+| pin edges, clock entry | west, east, south, SW corner | as planned (targets and floorplan checks) | frozen | frozen |
+| insertion delay | 3.0 ns at most | 2.417 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | B_INS | C_INS |
+| flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | B_SKEW | C_SKEW |
+| SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | B_SRAM | C_SRAM |
 | routing layers | signals on Metal1 to Metal5 | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 and TopMetal1 | same | same |
-| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | clean | clean |
-| static IR drop | 3% per rail | 0.11% of VDD and of VSS, supplies ideal at every TopMetal1 pin shape | 0.11% | 0.11% |
-| power | 30 to 50 mW expected | 42.0 mW on the workload run, typical corner (15.2 mW of it clock) | 42.1 mW | 42.1 mW |
-| scan | full scan, 8 chains | 8 chains, 4,335 flops; shift simulation passes through every chain | 4,342 flops, passes | 4,344 flops, passes |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 12 runs pass; 99.3% lines, 98.9% branches; 28 of 30 and 19 of 20 | pass; 99.3%, 98.9%; 28 of 30 and 18 of 20 | pass; 99.3%, 98.9%; 29 of 30 and 18 of 20 |
+| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | B_DRC | C_DRC |
+| static IR drop | 3% per rail | 0.10% of VDD and 0.08% of VSS, supplies ideal at every TopMetal1 pin shape | B_IR | C_IR |
+| power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | B_PWR | C_PWR |
+| scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | B_SCAN | C_SCAN |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | B_MUT | C_MUT |
 
 ## ECO revisions
 
@@ -70,8 +71,8 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 ## Open items and known weaknesses
 
 - On the RTL before the repair, ulr_rx-compact missed the flop-skew target by 3 ps in the clock-tree check (0.603 ns against 0.6 ns, slow corner, run cp2). The routed ECO's clock buffers put their far load groups later; the latest flop is u_combine/g_capture[4].bank_capture[28] at 2.832 ns and the earliest u_seq/clear_addr[2] at 2.229 ns. The miss stays open (signoff/pending, own row); sign-off's own clock checks pass.
-- ulr_rx-compact has no layout of the repaired RTL and no release. `make signoff_compact` on the current commit would build one from revision C's repaired source, which has not been run; its figures above come from run cp2 in the working checkout on the RTL before the repair, where the derivative's stages ran in several sessions of make.
-- The routed ECO (flow/routed_eco.tcl, in every layout since commit ff134e3, and the derivative's own stage before it) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing.
+- ulr_rx-compact on the repaired RTL (run cp3) misses setup by 0.411 ns at u_combine's accumulator add (addend_im[0] to acc_im[30], 4 endpoints), which the compact core's longer wires slow down. Its other checks had not all finished when this was written; its record is the run table's cp3 row. The add is a 32-bit ripple of a221oi_1 and o21ai_1 cells (the kit has one size of each); synthesis with ABC's delay target at 6.0 and 5.0 ns left it unchanged, so the mend is in the RTL (a registered carry or a split accumulate), not yet made.
+- The routed ECO (flow/routed_eco.tcl, in every layout since commit ff134e3, and the derivative's own stage before it) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing. The stage's far-load rule (a buffer for loads more than 100 um from the driver), its fanout count without antenna diodes and its setup upsizing were each set on run r9's misses alone.
 - flow/routed_eco.tcl repeats steps of the other routed stages: its set-up (checkpoint, SPEF, routing layers and incremental route) follows flow/clock_eco.tcl, its pin-name map flow/route_repair.tcl and its locked legalization flow/eco.tcl (the `duplicates` command lists the three pairs). Sharing them would change the earlier stages' scripts and so every stage after them.
 - No second macro arrangement of the derivative was tried: the first pass's overflow came from the scan order, which run cp2 changed, and cp2 closed on the first arrangement.
 - The derivative's pin and macro scripts share their first and last parts with the released ones (flow/pins_head.tcl, flow/pins_tail.tcl, flow/macros_head.tcl). Their pin-region steps still have the same shape with other figures (the `duplicates` command lists one such pair), since each places the pins against its own macros. The base's and the derivative's 2_1 to 2_3 databases and reports built with the shared parts were byte for byte those of the scripts before (base against an empty clone of 02be461, derivative against its run of the same day); the whole release rebuild has not yet been run on them.
@@ -96,7 +97,7 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 - The interface leaves STATUS [3] after chan_rst_n open when one of the last eight samples accepted was at full scale, so the bench checks the flag after such a reset only after a clear late enough to follow every allowed pop.
 - The repetition count is 7 bits, so the slot within a transmission, and with it c(n), runs over 2,048 slots (128 repetitions of a 16-slot block) and then wraps. The bench's cases reach slots 0 to 18 of a transmission; the count over 2,100 slots is checked in the model's self-checks only, and the sign-off mutant draw has no mutant in the repetition or reference-sequence logic that the bench leaves uncaught.
 - The sign-off bench's twelve runs took 44 to 53 s together on this machine while layout runs shared it, over the 40 s that keeps the gate-level and mutant checks quick; on a lightly loaded machine they took 36 to 40 s.
-- The routed extraction of run r8 read -0.784 ns of slow setup before the routed repair, against -0.243 ns in run r2, the last record of that reading before the repair. The worst paths at global route ran from the reference-sequence registers of u_track through the reference sign and the phase step into the advance register, and in u_combine. The RTL has not been pipelined for them.
+- The base meets setup by 0.064 ns only through the routed ECO's buffer upsizing (run r9). Its worst paths are u_combine's accumulator add, the lane regeneration sums and u_lane_sum's amplitude, each within 0.4 ns of the period at detailed route. Placement's repair strings buf_1 cells on high-fanout selects (five in series on u_combine/read_select[3]), which the routed repair then has to undo.
 - The IR figure feeds every TopMetal1 pin shape of each supply as an ideal source, so the chip's own share of the drop comes on top.
 
 ## Layout
