@@ -10,11 +10,11 @@ The picture is the routed GDS of run r9's base (commit a356f0d), drawn by flow/l
 
 The base (revision A) of the repaired RTL is signed off: run r9, `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout brought to commit a356f0d before its routed ECO stage ran (runs/signoff-r9.rst), gave SIGNOFF PASS for ulr_rx (28 checks), with setup slack +0.064 ns at the slow corner, hold slack +0.038 ns at the fast corner and no pin over a slew, capacitance or fanout limit. The own checks on its final database pass (four-state simulation, scan shift through all 8 chains, clock tree, targets and scan chains). The flow scripts of the base's stages are the same at the current commit.
 
-Revisions B and C of the repaired RTL are not signed off. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched; the ECO stage now sizes up the drivers of such nets and avoids clock leaves with a far sink (commits 8ee150f and 24003f6). REVISIONS_STATUS
+Revisions B and C of the repaired RTL are not signed off. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched; the ECO stage now sizes up the drivers of such nets and avoids clock leaves with a far sink (commits 8ee150f and 24003f6).
 
 The compact derivative ulr_rx-compact was laid out on the repaired RTL in run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact` in an empty checkout, brought to commit f88c68d before its routed ECO stage): its sign-off fails setup by 0.411 ns on four endpoints of u_combine's accumulator add (addend_im[0] to acc_im[30]), the same adder that bounds the base, which the compact's longer wires make slower. It stays open in signoff/pending; its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
 
-On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). CI_STATUS
+On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 9fea056 with an empty HOME in 1,313 s; a run on commit 3776616 completed every step of `make ci`, with its exit status not captured.
 
 Release 1.2 (commit c51bf52, run r7) is the last release, signed off for all three revisions on the RTL before the repair (runs/signoff-r7.rst).
 
@@ -28,33 +28,33 @@ RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1
 
 ## Targets
 
-The base (A) is run r9 at commit a356f0d; revisions B and C are REV_RUN. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
+The base (A) is run r9 at commit a356f0d; revisions B and C have no signed-off layout of the repaired RTL yet. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
 
 | target | specification | A (base) | B (ECO 1) | C (ECO 2) |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | +0.064 ns | B_SETUP | C_SETUP |
-| hold, slow, typical and fast corners | met | +0.038 ns worst (fast corner), both modes | B_HOLD | C_HOLD |
-| shift mode, 40 ns scan clocks | met | met at every corner | B_SHIFT | C_SHIFT |
-| slew, capacitance, fanout | kit and macro limits | no pin over at any corner | B_ELEC | C_ELEC |
-| clock-pin slew | 150 ps at the typical corner (sign-off) | met | B_CLK | C_CLK |
-| RTL comparison, equivalence | every register | pass, nothing unmatched | B_EQ | C_EQ |
+| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | +0.064 ns | not signed off | not signed off |
+| hold, slow, typical and fast corners | met | +0.038 ns worst (fast corner), both modes | not signed off | not signed off |
+| shift mode, 40 ns scan clocks | met | met at every corner | not signed off | not signed off |
+| slew, capacitance, fanout | kit and macro limits | no pin over at any corner | not signed off | not signed off |
+| clock-pin slew | 150 ps at the typical corner (sign-off) | met | not signed off | not signed off |
+| RTL comparison, equivalence | every register | pass, nothing unmatched | not signed off | not signed off |
 | symbol time, LANES = 2 | 30,000 cycles at most | 26,669 cycles (bench, workload) | 26,669 | 26,669 |
 | LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 26,335 cells after synthesis (`make synth_lanes`); not laid out | | |
-| user turnaround | 9 cycles at most | 5 cycles (targets check) | B_TURN | C_TURN |
-| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | B_TURN2 | C_TURN2 |
-| cells | about 32,000 | 36,810 after synthesis (4,777 flops, 40 clock gates); 46,666 placed without fill, of which 1,507 clock, 230 hold and 681 antenna cells | B_CELLS | C_CELLS |
-| ECO cells added, moved | 150 and 200 at most, each against its start | | B_ECO | C_ECO |
+| user turnaround | 9 cycles at most | 5 cycles (targets check) | not signed off | not signed off |
+| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | not signed off | not signed off |
+| cells | about 32,000 | 36,810 after synthesis (4,777 flops, 40 clock gates); 46,666 placed without fill, of which 1,507 clock, 230 hold and 681 antenna cells | not signed off | not signed off |
+| ECO cells added, moved | 150 and 200 at most, each against its start | | not signed off | not signed off |
 | outline | 3:2 at 46% | 2,534.40 x 1,689.66 um core, 47.3% at synthesis with scan, 50.5% routed with macros | same outline | same outline |
 | pin edges, clock entry | west, east, south, SW corner | as planned (targets and floorplan checks) | frozen | frozen |
-| insertion delay | 3.0 ns at most | 2.417 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | B_INS | C_INS |
-| flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | B_SKEW | C_SKEW |
-| SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | B_SRAM | C_SRAM |
+| insertion delay | 3.0 ns at most | 2.417 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | not signed off | not signed off |
+| flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | not signed off | not signed off |
+| SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | not signed off | not signed off |
 | routing layers | signals on Metal1 to Metal5 | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 and TopMetal1 | same | same |
-| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | B_DRC | C_DRC |
-| static IR drop | 3% per rail | 0.10% of VDD and 0.08% of VSS, supplies ideal at every TopMetal1 pin shape | B_IR | C_IR |
-| power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | B_PWR | C_PWR |
-| scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | B_SCAN | C_SCAN |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | B_MUT | C_MUT |
+| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | not signed off | not signed off |
+| static IR drop | 3% per rail | 0.10% of VDD and 0.08% of VSS, supplies ideal at every TopMetal1 pin shape | not signed off | not signed off |
+| power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | not signed off | not signed off |
+| scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | not signed off | not signed off |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | not signed off | not signed off |
 
 ## ECO revisions
 
