@@ -84,8 +84,8 @@ flow/eco.tcl edits the start's routed database and routes it globally, and flow/
 
 - Patch. flow/eco_cones.py compares the start's netlist with the synthesis of the patched copy, finds the changed endpoints, rewrites an endpoint as one gate in front of its old net where the new function is the old one except under a condition (an enable style), and copies the rest of each changed cone back to cut points, nets that an existing gate already drives with the same function. A condition shared by several endpoints is charged once to the group. Simulation proposes, and ABC proves every cut point and every rewrite. The cones to copy are then mapped again on their own by ABC against the same Liberty and clock period, and the new mapping stands only when it has fewer cells and ABC's ``cec`` proves it equivalent to the synthesized one (revision B: 126 cells to 95). Each check rejects a changed netlist: a cone file with one AND cover turned into an OR gave ``cec`` a counterexample.
 - Edits. New flops come in as scan flops, old cone cells that no longer reach a load are removed with their antenna diodes, and an endpoint that its old cone reached through buffers or delay cells of its own keeps them, with the new cone driving the first.
-- Placement. New cells are seeded at the mean of their pins and legalized with every other cell locked. A new flop joins the clock leaf nearest to its seed with room under the fanout limit of 8, preferring leaves whose sinks all lie within 150 um of their driver, and moves among that leaf's flops. It enters a scan chain beside the nearest flop of its domain whose predecessor does not reach a macro input.
-- Electrical. A new net with more than 8 loads keeps its nearest loads and gives the rest to as few buffers as the limit allows. A new input takes the copy of its signal's buffer tree nearest to it that has room. New loads on a start net whose extracted load or slew is above half its limit hang off a buffer beside the driver, and the driver takes the next size unless it reaches a macro input. repair_design then runs with every net that the ECO did not touch held dont_touch.
+- Placement. New cells are seeded at the mean of their pins and legalized with every other cell locked. A new flop joins the clock leaf nearest to its seed with room under the fanout limit of 8, preferring leaves whose sinks all lie within 150 um of their driver, and moves among that leaf's flops. It enters a scan chain beside the nearest flop of its domain.
+- Electrical. A new net with more than 8 loads keeps its nearest loads and gives the rest to as few buffers as the limit allows. A new input takes the copy of its signal's buffer tree nearest to it that has room. New loads on a start net whose extracted load or slew is above half its limit hang off a buffer beside the driver, and the driver takes the next size where the kit has one. repair_design then runs with every net that the ECO did not touch held dont_touch.
 - Timing. Nets are estimated from placement, and flop inputs on new or rewired nets get a delay cell of their own where hold misses, in up to four rounds. The stage stops when such an input misses setup or hold on the estimate.
 - Routing. Every touched net and every net with a non-default rule loses its wires, global routing runs incrementally, and the database is written. The second session routes in detail, repairs antennas with diodes in up to three rounds, places fill and counts added, removed, moved and resized cells against the start.
 

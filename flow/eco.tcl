@@ -721,23 +721,6 @@ proc clock_port {flop} {
   return ""
 }
 
-# A flop whose output reaches a macro pin, directly or through buffers, hold cells and
-# the write select, is passed over as the new flop's predecessor. Its net would gain a
-# load, and perhaps a load buffer and a whole reroute, which in run r9 left revision C's
-# u_lane0/wr_data[24] to u_bank_e1's B_DIN[24] 0.081 ns short of hold at the fast
-# corner: the macro inputs need up to 1 ns of hold.
-proc drives_macro {inst {depth 0}} {
-  set output [$inst findITerm [expr {$depth ? "X" : "Q"}]]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || $depth > 6} { return 0 }
-  foreach iterm [net_loads [$output getNet]] {
-    if {[string match *dbBTerm* $iterm]} continue
-    set load [$iterm getInst]
-    if {[[$load getMaster] isBlock]} { return 1 }
-    if {[regexp {^sg13g2_(buf|dlygate|mux2)} [[$load getMaster] getName]] && [drives_macro $load [expr {$depth + 1}]]} { return 1 }
-  }
-  return 0
-}
-
 set chained {}
 foreach flop $new_flops {
   set domain [clock_port $flop]
@@ -752,7 +735,7 @@ foreach flop $new_flops {
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$best ne "NULL" && $distance >= $best_distance} continue
     set previous [scan_source $scan_data]
-    if {$previous eq "NULL" || [regexp {sync[^/]*\.stage1\$} [$previous getName]] || [drives_macro $previous]} continue
+    if {$previous eq "NULL" || [regexp {sync[^/]*\.stage1\$} [$previous getName]]} continue
     if {[clock_port $candidate] ne $domain} continue
     set best $candidate
     set best_distance $distance
@@ -805,10 +788,9 @@ foreach name [dict keys $near_limit] {
 
   # The driver's net is routed again with the buffer on it, and in run r9 two such nets
   # of revision B came out at 0.30 pF from 0.18 in the start. The driver takes the next
-  # size too, where the kit has one (a sdfrbpq_2 may drive 0.6 pF), unless it drives a
-  # macro input, whose hold a faster driver would cut.
+  # size too, where the kit has one (a sdfrbpq_2 may drive 0.6 pF).
   set driver_inst [$driver getInst]
-  if {![drives_macro $driver_inst] && [regexp {^(.*_)([0-9]+)$} [[$driver_inst getMaster] getName] -> stem size]} {
+  if {[regexp {^(.*_)([0-9]+)$} [[$driver_inst getMaster] getName] -> stem size]} {
     set larger [[ord::get_db] findMaster $stem[expr {$size * 2}]]
     if {$larger ne "NULL"} {
       $driver_inst swapMaster $larger
