@@ -116,3 +116,12 @@ Revision B, built by the same run on this base, failed two checks of its sign-of
            fail slew/func/typ_1p20V_25C: 173.98 ps (at most 150), u_lane0/read_done[2]$_DFF_PN0_/CLK; 1 of 4784 pins over
 
 Both capacitance nets were near their limit in the start (0.176 and 0.168 pF), so the ECO stage hung the new loads off a buffer beside the driver, but the driver's net was routed again whole and came out at 0.30 pF. u_seq/pass_gated joined the clock leaf of u_lane0/read_done[2], which lay far from that leaf's other sinks; rerouted, its clock slew at the typical corner rose from 91 to 175 ps (timing of both final databases on sign-off's SPEF). Commits 8ee150f and 24003f6 change the ECO stage: the driver of a near-limit net that gains a load buffer takes the next size (sdfrbpq_1 to sdfrbpq_2, whose limit is 0.6 pF), and a new flop prefers a clock leaf whose sinks all lie within 150 um of its driver.
+
+Run r9b
+~~~~~~~
+
+Run r9b rebuilt revisions B and C with the changed ECO stage: a new checkout of commit 24003f6 with a copy of run r9's build/flow (the base's stages were kept by their stamps), then ``make THREADS=8 eco1``, ``signoff run signoff/ulr_rx_eco1.toml -j 5 --record``, ``make THREADS=8 eco2`` and the same for revision C. In revision B, 8 drivers of near-limit nets were sized up and pass_gated joined a compact leaf 195 um from its seed::
+
+   SIGNOFF PASS ulr_rx-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+with setup +0.062 ns, hold +0.038 ns, 42.71 mW, IR 0.10% and 0.08%, 131 cells added without the 14 diodes, 1 moved and 17 removed. Revision C passed design, size, structure, grid, equiv, antenna, placement, bench, frozen, coverage, crossings, rtl, parasitics, electrical, slack (setup +0.060 ns, hold +0.039 ns), corners, macros, clocks, constrained, exceptions, sdc, routing, power and lvs; IR, gate-level simulation, mutants and DRC had not finished when this record was written, and the own revision checks had not run. Its new flop u_ingest/popped went into the chain behind u_lane0/pass_phase_q[23], so the hold miss of run r9's revision C did not come back. A rule that keeps a new flop's scan predecessor off flops that reach a macro input was written (commit 8656379) and taken back (commit ed95be2), since no revision had been built with it; it stays an open weakness of the ECO stage.

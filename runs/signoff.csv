@@ -28,19 +28,19 @@ ulr_rx-compact,synth_cells,34787
 ulr_rx-compact,timed_endpoints,22613
 ulr_rx-compact,wire_length_um,3.07608e+06
 ulr_rx-eco1,bench_symbol_cycles,26669
-ulr_rx-eco1,cell_area_um2,711675
+ulr_rx-eco1,cell_area_um2,763627
 ulr_rx-eco1,core_area_um2,4.28227e+06
 ulr_rx-eco1,die_area_um2,4.46719e+06
-ulr_rx-eco1,excepted_endpoints,141
+ulr_rx-eco1,excepted_endpoints,142
 ulr_rx-eco1,exceptions,13
-ulr_rx-eco1,hold_slack_ns,0.040262
+ulr_rx-eco1,hold_slack_ns,0.03821
 ulr_rx-eco1,max_delays_ns,8.333
 ulr_rx-eco1,period_ns,8.333
-ulr_rx-eco1,power_mw,42.1287
-ulr_rx-eco1,setup_slack_ns,0.121634
-ulr_rx-eco1,synth_cells,34716
-ulr_rx-eco1,timed_endpoints,22603
-ulr_rx-eco1,wire_length_um,4.21453e+06
+ulr_rx-eco1,power_mw,42.7133
+ulr_rx-eco1,setup_slack_ns,0.061902
+ulr_rx-eco1,synth_cells,37023
+ulr_rx-eco1,timed_endpoints,24814
+ulr_rx-eco1,wire_length_um,4.77621e+06
 ulr_rx-eco2,bench_symbol_cycles,26669
 ulr_rx-eco2,cell_area_um2,712459
 ulr_rx-eco2,core_area_um2,4.28227e+06

@@ -10,11 +10,11 @@ The picture is the routed GDS of run r9's base (commit a356f0d), drawn by flow/l
 
 The base (revision A) of the repaired RTL is signed off: run r9, `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout brought to commit a356f0d before its routed ECO stage ran (runs/signoff-r9.rst), gave SIGNOFF PASS for ulr_rx (28 checks), with setup slack +0.064 ns at the slow corner, hold slack +0.038 ns at the fast corner and no pin over a slew, capacitance or fanout limit. The own checks on its final database pass (four-state simulation, scan shift through all 8 chains, clock tree, targets and scan chains). The flow scripts of the base's stages are the same at the current commit.
 
-Revisions B and C of the repaired RTL are not signed off. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched; the ECO stage now sizes up the drivers of such nets and avoids clock leaves with a far sink (commits 8ee150f and 24003f6).
+Revision B of the repaired RTL is signed off and revision C is not yet. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched, and revision C also missed hold by 0.081 ns at u_bank_e1's B_DIN[24]. The ECO stage now sizes up the drivers of near-limit nets that gain a load buffer and prefers clock leaves without a far sink (commits 8ee150f and 24003f6). Run r9b rebuilt B and C with it on run r9's base database (a copy of that build folder in a new checkout of 24003f6, `make THREADS=8 eco1` and `eco2`, then `signoff run --record` on each): revision B gave SIGNOFF PASS (ulr_rx-eco1, 29 checks, setup +0.062 ns, hold +0.038 ns), and revision C passed every check that had finished when this was written (design to lvs, 24 checks, setup +0.060 ns, hold +0.039 ns), with IR, gate-level simulation, mutants and DRC still running. The own revision checks (clock tree, targets, scan shift) of B and C had not run. Neither revision is released.
 
 The compact derivative ulr_rx-compact was laid out on the repaired RTL in run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact` in an empty checkout, brought to commit f88c68d before its routed ECO stage): its sign-off fails setup by 0.411 ns on four endpoints of u_combine's accumulator add (addend_im[0] to acc_im[30]), the same adder that bounds the base, which the compact's longer wires make slower. It stays open in signoff/pending; its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
 
-On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 9fea056 with an empty HOME in 1,313 s; a run on commit 3776616 completed every step of `make ci`, with its exit status not captured.
+On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 2ddbfa7 with an empty HOME in 1,854 s, beside layout runs; the later commits change the ECO stage, documents and records, which CI does not run.
 
 Release 1.2 (commit c51bf52, run r7) is the last release, signed off for all three revisions on the RTL before the repair (runs/signoff-r7.rst).
 
@@ -28,33 +28,33 @@ RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1
 
 ## Targets
 
-The base (A) is run r9 at commit a356f0d; revisions B and C have no signed-off layout of the repaired RTL yet. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
+The base (A) is run r9 at commit a356f0d; run r9b (ECO stage of commit 24003f6 on run r9's base database, in a copy of its build folder); "not run" marks the own revision checks, which had not run when this was written. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
 
 | target | specification | A (base) | B (ECO 1) | C (ECO 2) |
 |---|---|---|---|---|
-| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | +0.064 ns | not signed off | not signed off |
-| hold, slow, typical and fast corners | met | +0.038 ns worst (fast corner), both modes | not signed off | not signed off |
-| shift mode, 40 ns scan clocks | met | met at every corner | not signed off | not signed off |
-| slew, capacitance, fanout | kit and macro limits | no pin over at any corner | not signed off | not signed off |
-| clock-pin slew | 150 ps at the typical corner (sign-off) | met | not signed off | not signed off |
-| RTL comparison, equivalence | every register | pass, nothing unmatched | not signed off | not signed off |
+| core clock, setup at the slow corner | 8.333 ns, WNS >= 0 | +0.064 ns | +0.062 ns | +0.060 ns |
+| hold, slow, typical and fast corners | met | +0.038 ns worst (fast corner), both modes | +0.038 ns (fast corner) | +0.039 ns (fast corner) |
+| shift mode, 40 ns scan clocks | met | met at every corner | met | met |
+| slew, capacitance, fanout | kit and macro limits | no pin over at any corner | no pin over | no pin over |
+| clock-pin slew | 150 ps at the typical corner (sign-off) | met | met | met |
+| RTL comparison, equivalence | every register | pass, nothing unmatched | pass (patched RTL) | pass (patched RTL) |
 | symbol time, LANES = 2 | 30,000 cycles at most | 26,669 cycles (bench, workload) | 26,669 | 26,669 |
 | LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 26,335 cells after synthesis (`make synth_lanes`); not laid out | | |
-| user turnaround | 9 cycles at most | 5 cycles (targets check) | not signed off | not signed off |
-| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | not signed off | not signed off |
-| cells | about 32,000 | 36,810 after synthesis (4,777 flops, 40 clock gates); 46,666 placed without fill, of which 1,507 clock, 230 hold and 681 antenna cells | not signed off | not signed off |
-| ECO cells added, moved | 150 and 200 at most, each against its start | | not signed off | not signed off |
+| user turnaround | 9 cycles at most | 5 cycles (targets check) | not run | not run |
+| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | not run | not run |
+| cells | about 32,000 | 36,810 after synthesis (4,777 flops, 40 clock gates); 46,666 placed without fill, of which 1,507 clock, 230 hold and 681 antenna cells | 46,794 placed without fill | 46,866 placed without fill |
+| ECO cells added, moved | 150 and 200 at most, each against its start | | 131 added (and 14 diodes), 1 moved, 17 removed, 8 resized; frozen check passes | 60 added (and 18 diodes), 11 moved, 6 removed; frozen check passes |
 | outline | 3:2 at 46% | 2,534.40 x 1,689.66 um core, 47.3% at synthesis with scan, 50.5% routed with macros | same outline | same outline |
 | pin edges, clock entry | west, east, south, SW corner | as planned (targets and floorplan checks) | frozen | frozen |
-| insertion delay | 3.0 ns at most | 2.417 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | not signed off | not signed off |
-| flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | not signed off | not signed off |
-| SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | not signed off | not signed off |
+| insertion delay | 3.0 ns at most | 2.417 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | not run | not run |
+| flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | not run | not run |
+| SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | not run | not run |
 | routing layers | signals on Metal1 to Metal5 | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 and TopMetal1 | same | same |
-| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | not signed off | not signed off |
-| static IR drop | 3% per rail | 0.10% of VDD and 0.08% of VSS, supplies ideal at every TopMetal1 pin shape | not signed off | not signed off |
-| power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | not signed off | not signed off |
-| scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | not signed off | not signed off |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | not signed off | not signed off |
+| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | clean | LVS and antennas clean; DRC not finished |
+| static IR drop | 3% per rail | 0.10% of VDD and 0.08% of VSS, supplies ideal at every TopMetal1 pin shape | 0.10% of VDD, 0.08% of VSS | not finished |
+| power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | 42.71 mW | power check passes; figure not recorded |
+| scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | not run | not run |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | 16 runs pass, coverage passes, mutants pass | 16 runs pass, coverage passes; mutants not finished |
 
 ## ECO revisions
 
@@ -62,11 +62,12 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 
 | | revision B (ECO 1) on A | revision C (ECO 2) on B |
 |---|---|---|
-| cells added, limit 150 (sign-off's count) | 124: 95 cone cells, 2 enable gates, 1 inverter, 7 flops, 4 fanout, 7 load and 5 repair buffers, 3 hold cells | 52: 36 cone cells, 1 inverter, 2 flops, 12 load buffers, 1 hold cell |
-| antenna diodes, not counted by sign-off | 23 | 25 |
-| cells moved (limit 200), removed | 0, 17 | 0, 5 |
-| new flops, where | 7, on existing clock leaves and in the scan chains (listed under frozen except) | 2, likewise |
-| sign-off (run r7) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
+| cells added, limit 150 (run r9b, the stage's count) | 131, with 7 new flops, 5 fanout and 3 repair buffers; 8 start cells resized | 60, with 2 new flops |
+| antenna diodes, not counted by sign-off | 14 | 18 |
+| cells moved (limit 200), removed | 1, 17 | 11, 6 |
+| sign-off (run r9b) | SIGNOFF PASS, 29 checks | 24 checks pass; IR, gate-level simulation, mutants and DRC not finished |
+
+Release 1.2's revisions (run r7, RTL before the repair) added 124 and 52 cells and both gave SIGNOFF PASS with 31 checks.
 
 ## Open items and known weaknesses
 
