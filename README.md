@@ -14,7 +14,7 @@ Revision B of the repaired RTL is signed off and revision C is not yet. In run r
 
 The compact derivative ulr_rx-compact was laid out on the repaired RTL in run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact` in an empty checkout, brought to commit f88c68d before its routed ECO stage): its sign-off fails setup by 0.411 ns on four endpoints of u_combine's accumulator add (addend_im[0] to acc_im[30]), the same adder that bounds the base, which the compact's longer wires make slower. It stays open in signoff/pending; its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
 
-On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 2ddbfa7 with an empty HOME in 1,854 s, beside layout runs; the later commits change the ECO stage, documents and records, which CI does not run.
+On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 2ddbfa7 with an empty HOME in 1,854 s, beside layout runs; the later commits change only documents and records (flow, RTL, tests and sign-off files are those of 2ddbfa7).
 
 Release 1.2 (commit c51bf52, run r7) is the last release, signed off for all three revisions on the RTL before the repair (runs/signoff-r7.rst).
 
