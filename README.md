@@ -99,6 +99,7 @@ Release 1.2's revisions (run r7, RTL before the repair) added 124 and 52 cells a
 - The repetition count is 7 bits, so the slot within a transmission, and with it c(n), runs over 2,048 slots (128 repetitions of a 16-slot block) and then wraps. The bench's cases reach slots 0 to 18 of a transmission; the count over 2,100 slots is checked in the model's self-checks only, and the sign-off mutant draw has no mutant in the repetition or reference-sequence logic that the bench leaves uncaught.
 - The sign-off bench's twelve runs took 44 to 53 s together on this machine while layout runs shared it, over the 40 s that keeps the gate-level and mutant checks quick; on a lightly loaded machine they took 36 to 40 s.
 - The base meets setup by 0.064 ns only through the routed ECO's buffer upsizing (run r9). Its worst paths are u_combine's accumulator add, the lane regeneration sums and u_lane_sum's amplitude, each within 0.4 ns of the period at detailed route. Placement's repair strings buf_1 cells on high-fanout selects (five in series on u_combine/read_select[3]), which the routed repair then has to undo.
+- formal/ingest_track.mk writes each mutant copy by a rule of the same shape as the others (the `duplicates` command lists the CORDIC copies against the host_ack copies); each names its own line and text.
 - The ECO stage may put a new flop into a scan chain behind a flop whose output reaches an SRAM input. In run r9 that rerouted u_lane0/wr_data[24] and left revision C 0.081 ns short of hold at u_bank_e1's B_DIN[24]; run r9b's chain order avoided it by chance. A rule against such predecessors was written and taken back unrun (runs/signoff-r9.rst).
 - The ECO stage's driver sizing (a near-limit net that gains a load buffer gets a larger driver) can also make a flop that feeds an SRAM input faster and cut that input's hold; revision C of run r9b sized two u_ingest fill_data flops so and passed hold at sign-off.
 - The IR figure feeds every TopMetal1 pin shape of each supply as an ideal source, so the chip's own share of the drop comes on top.
