@@ -56,4 +56,4 @@ r9-eco2,a356f0d,5_6_eco,-0.174,-0.300,-0.013,0,4,761838,routed ECO with 17 buffe
 r9-signoff,a356f0d,signoff,0.064,0.000,0.038,0,0,761838,ulr_rx SIGNOFF PASS (28 checks); 42.66 mW; IR 0.10% VDD 0.08% VSS; own checks pass (clock tree 2.417 ns insertion and 0.298 ns skew)
 cp3-signoff,f88c68d,signoff,-0.411,,,0,,,ulr_rx-compact on the repaired RTL (THREADS=6): setup fails on u_combine addend_im[0] to acc_im[30] (4 endpoints); flow's extraction -0.599 ns after the routed ECO
 r9b-eco1,24003f6,signoff,0.062,0.000,0.038,0,0,763627,ulr_rx-eco1 SIGNOFF PASS (29 checks) on run r9's base; 131 cells added without diodes; 42.71 mW
-r9b-eco2,24003f6,signoff,0.060,0.000,0.039,0,,,ulr_rx-eco2: 26 checks passed; mutants and DRC not finished at the record's writing
+r9b-eco2,24003f6,signoff,0.060,0.000,0.039,0,,,ulr_rx-eco2 SIGNOFF PASS (29 checks); 60 cells added without diodes

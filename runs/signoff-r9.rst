@@ -125,3 +125,7 @@ Run r9b rebuilt revisions B and C with the changed ECO stage: a new checkout of 
    SIGNOFF PASS ulr_rx-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 with setup +0.062 ns, hold +0.038 ns, 42.71 mW, IR 0.10% and 0.08%, 131 cells added without the 14 diodes, 1 moved and 17 removed. Revision C passed design, size, structure, grid, equiv, antenna, placement, bench, frozen, coverage, crossings, rtl, parasitics, electrical, slack (setup +0.060 ns, hold +0.039 ns), corners, macros, clocks, constrained, exceptions, sdc, routing, power and lvs; mutants and DRC had not finished when this record was written (IR 0.10% and 0.08% and gate-level simulation passed later in the same run), and the own revision checks had not run. Its new flop u_ingest/popped went into the chain behind u_lane0/pass_phase_q[23], so the hold miss of run r9's revision C did not come back. A rule that keeps a new flop's scan predecessor off flops that reach a macro input was written (commit 8656379) and taken back (commit ed95be2), since no revision had been built with it; it stays an open weakness of the ECO stage.
+
+Revision C's run then finished with mutants and DRC passing::
+
+   SIGNOFF PASS ulr_rx-eco2: 29 passed; not applicable: lock, rebuilt, levels, faults, record

@@ -42,16 +42,16 @@ ulr_rx-eco1,synth_cells,37023
 ulr_rx-eco1,timed_endpoints,24814
 ulr_rx-eco1,wire_length_um,4.77621e+06
 ulr_rx-eco2,bench_symbol_cycles,26669
-ulr_rx-eco2,cell_area_um2,712459
+ulr_rx-eco2,cell_area_um2,764465
 ulr_rx-eco2,core_area_um2,4.28227e+06
 ulr_rx-eco2,die_area_um2,4.46719e+06
-ulr_rx-eco2,excepted_endpoints,141
+ulr_rx-eco2,excepted_endpoints,142
 ulr_rx-eco2,exceptions,13
-ulr_rx-eco2,hold_slack_ns,0.04039
+ulr_rx-eco2,hold_slack_ns,0.038827
 ulr_rx-eco2,max_delays_ns,8.333
 ulr_rx-eco2,period_ns,8.333
-ulr_rx-eco2,power_mw,42.1384
-ulr_rx-eco2,setup_slack_ns,0.121005
-ulr_rx-eco2,synth_cells,34787
-ulr_rx-eco2,timed_endpoints,22613
-ulr_rx-eco2,wire_length_um,4.22224e+06
+ulr_rx-eco2,power_mw,42.7409
+ulr_rx-eco2,setup_slack_ns,0.059998
+ulr_rx-eco2,synth_cells,37025
+ulr_rx-eco2,timed_endpoints,24824
+ulr_rx-eco2,wire_length_um,4.78495e+06

@@ -10,7 +10,7 @@ The picture is the routed GDS of run r9's base (commit a356f0d), drawn by flow/l
 
 The base (revision A) of the repaired RTL is signed off: run r9, `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout brought to commit a356f0d before its routed ECO stage ran (runs/signoff-r9.rst), gave SIGNOFF PASS for ulr_rx (28 checks), with setup slack +0.064 ns at the slow corner, hold slack +0.038 ns at the fast corner and no pin over a slew, capacitance or fanout limit. The own checks on its final database pass (four-state simulation, scan shift through all 8 chains, clock tree, targets and scan chains). The flow scripts of the base's stages are the same at the current commit.
 
-Revision B of the repaired RTL is signed off and revision C is not yet. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched, and revision C also missed hold by 0.081 ns at u_bank_e1's B_DIN[24]. The ECO stage now sizes up the drivers of near-limit nets that gain a load buffer and prefers clock leaves without a far sink (commits 8ee150f and 24003f6). Run r9b rebuilt B and C with it on run r9's base database (a copy of that build folder in a new checkout of 24003f6, `make THREADS=8 eco1` and `eco2`, then `signoff run --record` on each): revision B gave SIGNOFF PASS (ulr_rx-eco1, 29 checks, setup +0.062 ns, hold +0.038 ns), and revision C passed every check that had finished when this was written (26 checks, setup +0.060 ns, hold +0.039 ns, IR and gate-level simulation among them), with mutants and DRC still running. The own revision checks (clock tree, targets, scan shift) of B and C had not run. Neither revision is released.
+Revisions B and C of the repaired RTL are signed off. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched, and revision C also missed hold by 0.081 ns at u_bank_e1's B_DIN[24]. The ECO stage now sizes up the drivers of near-limit nets that gain a load buffer and prefers clock leaves without a far sink (commits 8ee150f and 24003f6). Run r9b rebuilt B and C with it on run r9's base database (a copy of that build folder in a new checkout of 24003f6, `make THREADS=8 eco1` and `eco2`, then `signoff run --record` on each): revision B gave SIGNOFF PASS (ulr_rx-eco1, 29 checks, setup +0.062 ns, hold +0.038 ns), and revision C gave SIGNOFF PASS (ulr_rx-eco2, 29 checks, setup +0.060 ns, hold +0.039 ns). The own revision checks (clock tree, targets, scan shift) of B and C had not run. Neither revision is released.
 
 The compact derivative ulr_rx-compact was laid out on the repaired RTL in run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact` in an empty checkout, brought to commit f88c68d before its routed ECO stage): its sign-off fails setup by 0.411 ns on four endpoints of u_combine's accumulator add (addend_im[0] to acc_im[30]), the same adder that bounds the base, which the compact's longer wires make slower. It stays open in signoff/pending; its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
 
@@ -50,11 +50,11 @@ The base (A) is run r9 at commit a356f0d; run r9b (ECO stage of commit 24003f6 o
 | flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | not run | not run |
 | SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | not run | not run |
 | routing layers | signals on Metal1 to Metal5 | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 and TopMetal1 | same | same |
-| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | clean | LVS and antennas clean; DRC not finished |
+| DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | clean | clean |
 | static IR drop | 3% per rail | 0.10% of VDD and 0.08% of VSS, supplies ideal at every TopMetal1 pin shape | 0.10% of VDD, 0.08% of VSS | 0.10% of VDD, 0.08% of VSS |
 | power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | 42.71 mW | power check passes; figure not recorded |
 | scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | not run | not run |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | 16 runs pass, coverage passes, mutants pass | 16 runs pass, coverage passes; mutants not finished |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | 16 runs pass, coverage passes, mutants pass | 16 runs pass, coverage passes, mutants pass |
 
 ## ECO revisions
 
@@ -65,7 +65,7 @@ Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C
 | cells added, limit 150 (run r9b, the stage's count) | 131, with 7 new flops, 5 fanout and 3 repair buffers; 8 start cells resized | 60, with 2 new flops |
 | antenna diodes, not counted by sign-off | 14 | 18 |
 | cells moved (limit 200), removed | 1, 17 | 11, 6 |
-| sign-off (run r9b) | SIGNOFF PASS, 29 checks | 26 checks pass; mutants and DRC not finished |
+| sign-off (run r9b) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 
 Release 1.2's revisions (run r7, RTL before the repair) added 124 and 52 cells and both gave SIGNOFF PASS with 31 checks.
 
