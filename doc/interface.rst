@@ -208,7 +208,7 @@ Addresses are words on reg_addr. Unlisted addresses read 0 and ignore writes, an
    * - 0x08
      - CELL
      - read/write
-     - [3:0] the row of the reference sequence, which is the cell identity modulo 16 with group hopping off (3GPP TS 36.211, clause 10.1.4.1.1); 0 after rst_n; other bits read 0. Each reference update uses the value that stands when the update starts, so the host sets it before enable.
+     - [3:0] the row of the reference sequence, which is the cell identity modulo 16 with group hopping off (3GPP TS 36.211, clause 10.1.4.1.1); 0 after rst_n; other bits read 0. Each reference update uses the value that stands a few cycles before the update ends, after tracking-word accesses have started to wait for it, so the host sets it before enable.
    * - 0x80 + 2u
      - TRACK_LO(u)
      - read/write

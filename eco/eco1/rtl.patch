@@ -1,15 +1,16 @@
 diff -ruN -x __pycache__ base/doc/interface.rst revB/doc/interface.rst
---- base/doc/interface.rst	2026-12-23 12:54:09.609883647 +0000
-+++ revB/doc/interface.rst	2026-12-23 12:54:09.727127266 +0000
-@@ -176,6 +176,7 @@
+--- base/doc/interface.rst	2026-12-24 01:01:02.599240503 +0000
++++ revB/doc/interface.rst	2026-12-24 01:01:02.600449857 +0000
+@@ -176,7 +176,7 @@
     * - 0x00
       - CTRL
       - read/write
-+     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
-      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
+-     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
++     - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
     * - 0x01
       - STATUS
-@@ -220,6 +221,11 @@
+      - read, write 1 to clear [1]
+@@ -220,6 +220,11 @@
  
  The tracking word is laid out as phase [23:0], frequency [39:24], power [51:40], timing [57:52], first-repetition flag [58], start flag [59] and block position [63:60]. The host loads each user's word before it sets enable. A transmission starts with a block start, which sets the user's slot within the transmission to 0. The repetition count that carries that slot beyond the block is kept inside the block, cleared by rst_n and by a block start, and cannot be read or written. Users 48 to 63 on DEMAP and BLOCK_START are ignored.
  
@@ -21,7 +22,7 @@ diff -ruN -x __pycache__ base/doc/interface.rst revB/doc/interface.rst
  When requests meet
  ------------------
  
-@@ -254,6 +260,8 @@
+@@ -254,6 +259,8 @@
       - the sample belongs to the old slot
     * - a symbol complete while the sequencer is late
       - the symbol is dropped, the overrun flag is set and the drop counted; the buffer is refilled with the next symbol
@@ -31,8 +32,8 @@ diff -ruN -x __pycache__ base/doc/interface.rst revB/doc/interface.rst
       - the demapper holds the pair; the grid and processing go on
     * - chan_rst_n in mid-slot
 diff -ruN -x __pycache__ base/doc/specification.rst revB/doc/specification.rst
---- base/doc/specification.rst	2026-12-23 12:54:09.610539918 +0000
-+++ revB/doc/specification.rst	2026-12-23 12:54:09.735127265 +0000
+--- base/doc/specification.rst	2026-12-24 01:00:53.791107733 +0000
++++ revB/doc/specification.rst	2026-12-24 01:00:53.797753504 +0000
 @@ -71,6 +71,7 @@
  
  - Amplitude from a correlation ``c``: ``amp = sat16((c + 256) >>> 9)``, for each part.
@@ -76,7 +77,7 @@ diff -ruN -x __pycache__ base/doc/specification.rst revB/doc/specification.rst
     * - u_seq
       - u_regs
       - ``init_done``, ``sym_busy``, ``sym_done`` with ``sym_cycles[15:0]``; ``pass_power[11:0]`` with ``res_user[5:0]`` and ``strongest_power[11:0]`` with ``strongest_user[5:0]`` for the PASS and STRONGEST registers
-@@ -486,7 +495,7 @@
+@@ -487,7 +496,7 @@
  
  Both changes are planned in now so that each stays under 150 cells and 200 moved instances.
  

@@ -1,16 +1,18 @@
 diff -ruN -x __pycache__ revB/doc/interface.rst revC/doc/interface.rst
---- revB/doc/interface.rst	2026-12-23 12:54:09.727127266 +0000
-+++ revC/doc/interface.rst	2026-12-23 12:54:11.935127161 +0000
-@@ -180,6 +180,8 @@
-      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] reserved for the cancellation gate of ECO 1, reads 0; other bits read 0
+--- revB/doc/interface.rst	2026-12-24 01:01:02.600449857 +0000
++++ revC/doc/interface.rst	2026-12-24 01:01:02.600740791 +0000
+@@ -179,8 +179,8 @@
+      - [0] enable: the ingest starts storing a slot only at a strobe seen with enable set; a strobe sees enable as it stands after the clk edge that samples frame_strobe, so a CTRL write whose reg_ack rises at that edge or earlier applies to it; enable is looked at only at a strobe, so clearing it lets the slot being stored run to its end; [6:4] cancellation gate shift ``g``, 0 disables the gate (see Cancellation gate below); other bits read 0
     * - 0x01
       - STATUS
+-     - read, write 1 to clear [1]
+-     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
 +     - read, write 1 to clear [1] and [3]
-+     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] saturation, sticky (see Saturation flag below); [4] symbol in progress; other bits read 0
-      - read, write 1 to clear [1]
-      - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] reserved for the saturation flag of ECO 2, reads 0; [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
++     - [0] clear done after rst_n; [1] overrun, sticky; [2] demap busy; [3] saturation, sticky (see Saturation flag below); [4] symbol in progress, high from the buffer handover to the symbol's last tracking or grid write, the span that CYCLES measures; bits 0, 2 and 4 are read as they stood after the edge two before the edge that raises reg_ack; other bits read 0
     * - 0x02
-@@ -226,6 +228,15 @@
+      - DEMAP
+      - write
+@@ -225,6 +225,15 @@
  
  The gate withholds the cancellation of users that are weaker than the strongest user's power shifted right by ``g``, as the specification's cancellation rules state. A gated user's first pass correlates to zero, so its spare grid word holds zero in the ``e1`` fields and its estimate is the correlation of its second pass alone. The sequencer takes ``g`` from CTRL [6:4] in the cycle in which it takes a symbol's buffer and uses that value for every pass of the symbol. A CTRL write takes effect at the edge that raises its reg_ack. A symbol taken at that edge or earlier keeps the old value, and the new value applies from the next symbol. To be sure which symbol a new value reaches, the host writes CTRL while STATUS [4] reads 0 and before the next symbol is complete. A CTRL read returns ``g`` as written, which can differ from the value of the symbol in progress. Every CTRL write sets enable and ``g`` together. ``g`` is 0 after rst_n, and chan_rst_n leaves it alone. With ``g = 0`` the block behaves exactly as without the gate.
  
@@ -26,7 +28,7 @@ diff -ruN -x __pycache__ revB/doc/interface.rst revC/doc/interface.rst
  When requests meet
  ------------------
  
-@@ -262,9 +273,15 @@
+@@ -261,9 +270,15 @@
       - the symbol is dropped, the overrun flag is set and the drop counted; the buffer is refilled with the next symbol
     * - CTRL write of a new ``g`` while a symbol is processed, or at the edge where the sequencer takes a buffer
       - the symbol keeps the ``g`` it was taken with; the new value applies from the next symbol
@@ -44,8 +46,8 @@ diff -ruN -x __pycache__ revB/doc/interface.rst revC/doc/interface.rst
 -     - everything is cleared, including tracking memory and grid
 +     - everything is cleared, including tracking memory, grid and STATUS [3]
 diff -ruN -x __pycache__ revB/doc/specification.rst revC/doc/specification.rst
---- revB/doc/specification.rst	2026-12-23 12:54:09.735127265 +0000
-+++ revC/doc/specification.rst	2026-12-23 12:54:11.951127161 +0000
+--- revB/doc/specification.rst	2026-12-24 01:00:53.797753504 +0000
++++ revC/doc/specification.rst	2026-12-24 01:01:02.600944853 +0000
 @@ -26,7 +26,7 @@
  
  We process every symbol in one sample buffer while the ingest fills the other. Each buffer is two sample banks, one for the even samples and one for the odd ones, so the two lanes read and write their own bank every cycle.
@@ -64,16 +66,15 @@ diff -ruN -x __pycache__ revB/doc/specification.rst revC/doc/specification.rst
     * - u_seq
       - u_lane0, u_lane1
       - ``pass_start``, ``pass_buffer``, ``pass_phase0[23:0]``, ``pass_phase1[23:0]``, ``pass_step[23:0]``, ``pass_window[3:0]``
-@@ -411,6 +411,8 @@
- No port accepts a transfer while the logic behind it is in reset.
+@@ -412,6 +412,7 @@
  
  - rst_n resets all clk logic, and the FIFO's write side through the chan_clk reset synchronizer. smp_ready, reg_ack and llr_valid are low while it is asserted. After release, the sequencer clears the tracking memory and the grid (512 cycles). Register accesses are acknowledged during the clear, but tracking-word accesses wait until it ends, and the ingest stores nothing until then.
-+- chan_rst_n resets the FIFO's write side at once. Its active level is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. smp_ready is low from the assertion until both sides have left reset.
-+- The saturation flag is on clk and keeps its value through chan_rst_n. Samples left in the FIFO are discarded without a check.
  - chan_rst_n resets the FIFO's write side at once, which then requests a clear of the read side. The request is brought into clk through a two-stage synchronizer and used there as a synchronous clear of the FIFO read side and the ingest's slot state, so clk logic never sees an asynchronous edge from it. The request stands until the write side has seen the clear taken on clk, also when clk is stopped, and the write side opens after it has seen the clear end. smp_ready is low from the assertion until both sides have left reset.
++- The saturation flag is on clk and keeps its value through chan_rst_n. Samples left in the FIFO are discarded without a check.
  - After chan_rst_n the ingest stores nothing until the next frame_strobe. Symbols completed before the reset are processed normally, and their tracking updates and grid writes stay. The cut symbol and the rest of the slot are lost. The slot counter keeps counting strobes on clk, so the next slot advance moves phase and block position by the elapsed time.
  
-@@ -496,6 +498,6 @@
+ Special cases
+@@ -497,6 +498,6 @@
  Both changes are planned in now so that each stays under 150 cells and 200 moved instances.
  
  - ECO 1, cancellation gate, in revision B. The base design already forces the regeneration amplitude to zero for a symbol's first pass with ``amp_zero``. ECO 1 adds the 3-bit field in CTRL [6:4], its copy for the symbol in u_seq, and a 12-bit shift and compare of ``pass_power`` against ``strongest_power`` registered as ``pass_gated``. A second term raises ``amp_zero`` in a gated user's ``sum_valid`` cycle, and ``window_off`` clears the lanes' window flag for a gated user's first pass. The spare grid word keeps the iteration-1 estimate after the zero force, which is zero, so a gated user's estimate stays right without a change to the combiner.
