@@ -62,10 +62,12 @@ for {set carrier 0} {$carrier < $carriers} {incr carrier} {
   lappend instances "  $design_name u_carrier$carrier (\n[join $connections ",\n"]\n  );"
 }
 file mkdir $out_dir
-set file [open $out_dir/chip_top.v w]
+# One file per corner: the read-back runs the corners' sessions side by side, and a
+# shared file could be read by one session while another rewrites it.
+set file [open $out_dir/chip_top_$corner.v w]
 puts $file "module chip_top ([join $ports {, }]);\n[join $declarations \n]\n\n[join $instances \n\n]\nendmodule"
 close $file
-read_verilog $out_dir/chip_top.v
+read_verilog $out_dir/chip_top_$corner.v
 link_design chip_top
 
 # PINS AND ARCS
