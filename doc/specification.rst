@@ -200,11 +200,11 @@ The bench builds the block at ``LANES = 1`` with ``make bench_lanes1`` and runs 
      - 26,334 cycles
      - 26,669 cycles
    * - standard cells after synthesis
-     - 26,335 (4,069 flops, 33 clock gates)
-     - 37,018 (4,769 flops, 40 clock gates)
+     - 26,076 (4,077 flops, 33 clock gates)
+     - 36,810 (4,777 flops, 40 clock gates)
    * - standard-cell area after synthesis
-     - 418,945 um2
-     - 553,095 um2
+     - 420,367 um2
+     - 554,403 um2
 
 Memories
 --------

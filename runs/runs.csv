@@ -57,3 +57,6 @@ r9-signoff,a356f0d,signoff,0.064,0.000,0.038,0,0,761838,ulr_rx SIGNOFF PASS (28 
 cp3-signoff,f88c68d,signoff,-0.411,,,0,,,ulr_rx-compact on the repaired RTL (THREADS=6): setup fails on u_combine addend_im[0] to acc_im[30] (4 endpoints); flow's extraction -0.599 ns after the routed ECO
 r9b-eco1,24003f6,signoff,0.062,0.000,0.038,0,0,763627,ulr_rx-eco1 SIGNOFF PASS (29 checks) on run r9's base; 131 cells added without diodes; 42.71 mW
 r9b-eco2,24003f6,signoff,0.060,0.000,0.039,0,,,ulr_rx-eco2 SIGNOFF PASS (29 checks); 60 cells added without diodes
+r10-signoff,a0c47ce,signoff,0.064,0.000,0.038,0,0,761838,release 1.3: ulr_rx SIGNOFF PASS (29 checks) from an empty checkout; layout byte for byte run r9's; own checks pass (clock tree 2.417 ns insertion and 0.298 ns skew)
+r10-eco1,a0c47ce,signoff,0.062,0.000,0.038,0,0,763627,release 1.3: ulr_rx-eco1 SIGNOFF PASS (30 checks); 131 cells added without diodes; own checks pass
+r10-eco2,a0c47ce,signoff,0.060,0.000,0.039,0,0,764465,release 1.3: ulr_rx-eco2 SIGNOFF PASS (30 checks); 60 cells added without diodes; own checks pass

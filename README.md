@@ -4,31 +4,26 @@ ulr_rx is one carrier of an NB-IoT multi-user uplink receiver for a regenerative
 
 ![layout](doc/layout.png)
 
-The picture is the routed GDS of run r9's base (commit a356f0d), drawn by flow/layout_picture.py: sample banks in the south and north rows, grid and tracking memories in the east column, the lanes and the rest of the logic in the band between them.
+The picture is the routed GDS of release 1.3's base (run r10, commit a0c47ce), drawn by flow/layout_picture.py: sample banks in the south and north rows, grid and tracking memories in the east column, the lanes and the rest of the logic in the band between them.
 
 ## Status
 
-The base (revision A) of the repaired RTL is signed off: run r9, `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout brought to commit a356f0d before its routed ECO stage ran (runs/signoff-r9.rst), gave SIGNOFF PASS for ulr_rx (28 checks), with setup slack +0.064 ns at the slow corner, hold slack +0.038 ns at the fast corner and no pin over a slew, capacitance or fanout limit. The own checks on its final database pass (four-state simulation, scan shift through all 8 chains, clock tree, targets and scan chains). The flow scripts of the base's stages are the same at the current commit.
+Release 1.3 is commit a0c47ce. Run r10 was one `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout of that commit, followed by `make THREADS=8 handoff` in the same checkout (runs/signoff-r10.rst). It rebuilt all three layouts from the RTL, each byte for byte as in runs r9 and r9b, and gave SIGNOFF PASS for the base ulr_rx (29 checks), revision B ulr_rx-eco1 (30 checks) and revision C ulr_rx-eco2 (30 checks), with the lock check comparing the locked files. The project's own checks passed on each final database: four-state simulation, scan shift through all 8 chains, clock tree (insertion delay, flop skew, SRAM clock offsets), targets (user turnaround, symbol time, one-cycle accumulators) and scan chains. `make handoff` wrote the hand-off views of all three and read each back with 0 failures, after a fix to the read-back script (commit 8ada82d): its first read-back of revision C stopped at the slow corner because the three corners' sessions shared one netlist file. The commits after a0c47ce hold that fix, the run's records and documents.
 
-Revisions B and C of the repaired RTL are signed off. In run r9, revision B failed electrical (two flop outputs at 301 fF against 300) and clocks (one clock pin at 174 ps typical slew against 150), both caused by the ECO stage's reroute of nets it touched, and revision C also missed hold by 0.081 ns at u_bank_e1's B_DIN[24]. The ECO stage now sizes up the drivers of near-limit nets that gain a load buffer and prefers clock leaves without a far sink (commits 8ee150f and 24003f6). Run r9b rebuilt B and C with it on run r9's base database (a copy of that build folder in a new checkout of 24003f6, `make THREADS=8 eco1` and `eco2`, then `signoff run --record` on each): revision B gave SIGNOFF PASS (ulr_rx-eco1, 29 checks, setup +0.062 ns, hold +0.038 ns), and revision C gave SIGNOFF PASS (ulr_rx-eco2, 29 checks, setup +0.060 ns, hold +0.039 ns). The own revision checks (clock tree, targets, scan shift) of B and C had not run. Neither revision is released.
+The compact derivative ulr_rx-compact is not signed off on the repaired RTL. Its run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact`, commit f88c68d) fails setup by 0.411 ns on u_combine's accumulator add, which is listed in signoff/pending, and its clock-tree check fails the SRAM clock window at three pins (Open items). Its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
 
-The compact derivative ulr_rx-compact was laid out on the repaired RTL in run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact` in an empty checkout, brought to commit f88c68d before its routed ECO stage): its sign-off fails setup by 0.411 ns on four endpoints of u_combine's accumulator add (addend_im[0] to acc_im[30]), the same adder that bounds the base, which the compact's longer wires make slower. It stays open in signoff/pending; its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
-
-On the repaired RTL the sign-off bench, coverage and mutant checks pass (16 of 16 bench items; 99.4% of lines and 98.9% of branches in the continuous-integration run of commit 3776616; 28 of 30 and 19 of 20 mutants caught in run r9), as do the LANES = 1 bench, the four NPUSCH runs at both sizes, the model's self-checks, both ECO revisions' design and bench checks, and the mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`). `.ci/run` passed on a fresh clone of commit 2ddbfa7 with an empty HOME in 1,854 s, beside layout runs; the later commits change only documents and records (flow, RTL, tests and sign-off files are those of 2ddbfa7).
-
-Release 1.2 (commit c51bf52, run r7) is the last release, signed off for all three revisions on the RTL before the repair (runs/signoff-r7.rst).
-
+`.ci/run` passed on a fresh clone of commit a0c47ce with an empty HOME in 876 s, on 4 threads beside run r10; the later commits change the read-back script, which CI does not run, and documents. `make handoff_tamper` failed on its tampered copy of the base's views, as it must. The mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`) passed on the RTL of a0c47ce in 320 s.
 
 RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Changes after freeze, each with its reason (the first two in commit 97b21cb, the others in commits 8c137cc to 4288ce7):
 
 - Demap scale: a demap that spans an exponent rise of its own user kept sending pairs at the new scale, and llr_ready may stay low for as long as the decoder likes (design review S5). The demapper now adds up its user's rises during the demap and shifts later words back, saturating at the LLR clamp. Bench run demap_rise covers it.
 - STRONGEST and PASS registers: the strongest user's power of an iteration was held nowhere and pass_power was removed by synthesis, so ECO 1 would have needed at least 24 flops after freeze (design review S6). Both are now read-only registers, and the targets check fails when their flops are missing from the synthesized netlist.
 - Reset with clk stopped: chan_rst_n pulsed while clk was stopped reopened the sample FIFO before its read side had taken the reset, so samples went into a full FIFO and the rest of the cut slot reached the grid (design review D1). The write side now opens only after the read side's clear has been seen to start and end on chan_clk, so smp_ready rises with the eighth chan_clk edge after a release. The chan_reset run covers it.
-- Terminals as 3GPP TS 36.211 sends them: with the reference in symbol 4, its value of clause 10.1.4.1.1, the pi/4 rotation of clause 10.1.5 or the subcarrier's phase not carried over the guard, up to 12 of 12 terminals lost their phase (design review D2). The block now follows those rules, with a CELL register and a repetition count per user, and the phase update takes back the frequency change over the 2,376 samples to the reference window, without which the loop is unstable with the reference in symbol 4 (D3). `make bench_npusch` covers the rules. Run r8 showed the new phase step and the repetition array's write missing setup, and both are now registered (commits 5b92e0d and 487a34b), which no output shows.
+- Terminals as 3GPP TS 36.211 sends them: with the reference in symbol 4, its value of clause 10.1.4.1.1, the pi/4 rotation of clause 10.1.5 or the subcarrier's phase not carried over the guard, up to 12 of 12 terminals lost their phase (design review D2). The block now follows those rules, with a CELL register and a repetition count per user, and the phase update takes back the frequency change over the 2,376 samples to the reference window, without which the loop is unstable with the reference in symbol 4 (D3). `make bench_npusch` covers the rules. The new phase step and the repetition array's write are registered for timing, which no output shows.
 
 ## Targets
 
-The base (A) is run r9 at commit a356f0d; run r9b (ECO stage of commit 24003f6 on run r9's base database, in a copy of its build folder); "not run" marks the own revision checks, which had not run when this was written. Sign-off figures are from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check.
+All figures are from run r10 (commit a0c47ce): sign-off figures from `signoff run` on signoff/ulr_rx.toml, ulr_rx_eco1.toml and ulr_rx_eco2.toml, the others from the named check on each revision's final database.
 
 | target | specification | A (base) | B (ECO 1) | C (ECO 2) |
 |---|---|---|---|---|
@@ -39,69 +34,64 @@ The base (A) is run r9 at commit a356f0d; run r9b (ECO stage of commit 24003f6 o
 | clock-pin slew | 150 ps at the typical corner (sign-off) | met | met | met |
 | RTL comparison, equivalence | every register | pass, nothing unmatched | pass (patched RTL) | pass (patched RTL) |
 | symbol time, LANES = 2 | 30,000 cycles at most | 26,669 cycles (bench, workload) | 26,669 | 26,669 |
-| LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload); 26,335 cells after synthesis (`make synth_lanes`); not laid out | | |
-| user turnaround | 9 cycles at most | 5 cycles (targets check) | not run | not run |
-| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | not run | not run |
-| cells | about 32,000 | 36,810 after synthesis (4,777 flops, 40 clock gates); 46,666 placed without fill, of which 1,507 clock, 230 hold and 681 antenna cells | 46,794 placed without fill | 46,866 placed without fill |
-| ECO cells added, moved | 150 and 200 at most, each against its start | | 131 added (and 14 diodes), 1 moved, 17 removed, 8 resized; frozen check passes | 60 added (and 18 diodes), 11 moved, 6 removed; frozen check passes |
-| outline | 3:2 at 46% | 2,534.40 x 1,689.66 um core, 47.3% at synthesis with scan, 50.5% routed with macros | same outline | same outline |
+| LANES = 1 | accepted (one iteration a symbol) | 26,334 cycles (`make bench_lanes1`, workload, CI of a0c47ce); 26,076 cells after synthesis (`make synth_lanes` on the same RTL); not laid out | | |
+| user turnaround | 9 cycles at most | 5 cycles (targets check) | 5 cycles | 5 cycles |
+| one-cycle accumulators | phase and correlation accumulators in one cycle | every accumulator bit checked against one 8.333 ns cycle (targets check) | pass | pass |
+| cells | about 32,000 | 36,810 after synthesis (4,777 flops, 40 clock gates); 46,666 placed without fill, of which 1,507 clock, 230 hold and 681 antenna cells | 37,023 after synthesis; 46,794 placed without fill | 37,025 after synthesis; 46,866 placed without fill |
+| ECO cells added, moved | 150 and 200 at most, each against its start | | 131 added (and 14 diodes), 1 moved, 17 removed, 8 resized; frozen check passes | 60 added (and 18 diodes), 11 moved, 6 removed, 14 resized; frozen check passes |
+| outline | 3:2 at 46% | 2,534.40 x 1,689.66 um core, 47.3% at synthesis with scan, 50.48% routed with macros | same outline, 50.52% | same outline, 50.54% |
 | pin edges, clock entry | west, east, south, SW corner | as planned (targets and floorplan checks) | frozen | frozen |
-| insertion delay | 3.0 ns at most | 2.417 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | not run | not run |
-| flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | not run | not run |
-| SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | not run | not run |
+| insertion delay | 3.0 ns at most | 2.417 ns largest (slow corner, late arrival, routed and extracted; clock-tree check) | 2.419 ns | 2.421 ns |
+| flop skew | 0.6 ns at most | 0.298 ns (clock-tree check) | 0.298 ns | 0.298 ns |
+| SRAM clock offset | 0.25 to 0.45 ns early | 0.301 to 0.418 ns, all 10 inside (clock-tree check) | 0.301 to 0.418 ns | 0.303 to 0.419 ns |
 | routing layers | signals on Metal1 to Metal5 | signals on Metal2 to Metal5, grid on Metal1 rails, Metal5 and TopMetal1 | same | same |
 | DRC, LVS, antennas | clean | clean (the kit's decks in sign-off; fill density not checked) | clean | clean |
-| static IR drop | 3% per rail | 0.10% of VDD and 0.08% of VSS, supplies ideal at every TopMetal1 pin shape | 0.10% of VDD, 0.08% of VSS | 0.10% of VDD, 0.08% of VSS |
-| power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | 42.71 mW | power check passes; figure not recorded |
-| scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | not run | not run |
-| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 runs pass; 99.4% lines, 98.9% branches (CI of 3776616); 28 of 30 and 19 of 20 | 16 runs pass, coverage passes, mutants pass | 16 runs pass, coverage passes, mutants pass |
+| static IR drop | 3% per rail | 0.097% of VDD and 0.078% of VSS, supplies ideal at every TopMetal1 pin shape | 0.097%, 0.078% | 0.097%, 0.077% |
+| power | 30 to 50 mW expected | 42.66 mW on the workload run, typical corner | 42.71 mW | 42.74 mW |
+| scan | full scan, 8 chains | 8 chains, 4,777 flops; shift simulation passes through every chain | 8 chains, 4,784 flops; passes | 8 chains, 4,786 flops; passes |
+| four-state simulation | no control output unknown after reset | pass | pass | pass |
+| bench, coverage, mutants | pass, 90%, 85% and 70% | 16 of 16 items; 99.4% lines, 98.8% branches; 28 of 30 and 19 of 20 | 16 of 16; 99.4%, 98.8%; 28 of 30 and 18 of 20 | 16 of 16; 99.4%, 98.8%; 29 of 30 and 17 of 20 |
 
 ## ECO revisions
 
-Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C is revision B with ECO 2 (saturation flag, STATUS [3]). Each is a scripted stage on its start's routed database (flow/eco.tcl and flow/eco_route.tcl, eco/README.rst): the changed cones from a synthesis of the patched copy, cut back to existing nets and mapped again for fewer cells, placement of the new cells with the rest locked, electrical repair of the touched nets, hold cells, incremental global and detailed routing, antenna repair, fill and GDS. Both are signed off in runs r6 and r7.
+Revision B is the base with ECO 1 (cancellation gate, CTRL [6:4]) and revision C is revision B with ECO 2 (saturation flag, STATUS [3]). Each is a scripted stage on its start's routed database (flow/eco.tcl and flow/eco_route.tcl, eco/README.rst): the changed cones from a synthesis of the patched copy, cut back to existing nets and mapped again for fewer cells, placement of the new cells with the rest locked, electrical repair of the touched nets, hold cells, incremental global and detailed routing, antenna repair, fill and GDS. Both are signed off in run r10.
 
 | | revision B (ECO 1) on A | revision C (ECO 2) on B |
 |---|---|---|
-| cells added, limit 150 (run r9b, the stage's count) | 131, with 7 new flops, 5 fanout and 3 repair buffers; 8 start cells resized | 60, with 2 new flops |
+| cells added, limit 150 (run r10, the stage's count) | 131, with 7 new flops, 5 fanout and 3 repair buffers; 8 start cells resized | 60, with 2 new flops and 2 repair buffers; 14 start cells resized |
 | antenna diodes, not counted by sign-off | 14 | 18 |
 | cells moved (limit 200), removed | 1, 17 | 11, 6 |
-| sign-off (run r9b) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-
-Release 1.2's revisions (run r7, RTL before the repair) added 124 and 52 cells and both gave SIGNOFF PASS with 31 checks.
+| sign-off (run r10) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 
 ## Open items and known weaknesses
 
-- On the RTL before the repair, ulr_rx-compact missed the flop-skew target by 3 ps in the clock-tree check (0.603 ns against 0.6 ns, slow corner, run cp2). The routed ECO's clock buffers put their far load groups later; the latest flop is u_combine/g_capture[4].bank_capture[28] at 2.832 ns and the earliest u_seq/clear_addr[2] at 2.229 ns. The miss stays open (signoff/pending, own row); sign-off's own clock checks pass.
-- ulr_rx-compact on the repaired RTL (run cp3) misses setup by 0.411 ns at u_combine's accumulator add (addend_im[0] to acc_im[30], 4 endpoints), which the compact core's longer wires slow down. Its other checks had not all finished when this was written; its record is the run table's cp3 row. The add is a 32-bit ripple of a221oi_1 and o21ai_1 cells (the kit has one size of each); synthesis with ABC's delay target at 6.0 and 5.0 ns left it unchanged, so the mend is in the RTL (a registered carry or a split accumulate), not yet made.
-- The routed ECO (flow/routed_eco.tcl, in every layout since commit ff134e3, and the derivative's own stage before it) reads its second round's timing from a second extraction in the same session, which read -0.797 ns of slow setup where the final stage's own extraction of the same database read +0.115 ns; the stage's last timing lines are not a reading to trust. Its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner) and its scan-hop hold cells were set on run cp2's misses alone. The clock tree builder itself still clusters sinks across macro stacks, which the ECO mends after routing. The stage's far-load rule (a buffer for loads more than 100 um from the driver), its fanout count without antenna diodes and its setup upsizing were each set on run r9's misses alone.
+- ulr_rx-compact on the repaired RTL (run cp3, commit f88c68d) misses setup by 0.411 ns at the slow corner on four endpoints of u_combine's accumulator add (addend_im[0] to acc_im[30]), which the compact core's longer wires slow down (signoff/pending). Its clock-tree check fails too: u_bank_e1's A_CLK and B_CLK are clocked 0.451 ns and u_grid4's A_CLK 0.460 ns ahead of the mean flop, outside the 0.25 to 0.45 ns window (insertion 2.892 ns, flop skew 0.583 ns). All its other sign-off checks and its scan-shift, targets and four-state checks pass. The add is a 32-bit ripple of a221oi_1 and o21ai_1 cells, of which the kit has one size; synthesis with ABC's delay target at 6.0 and 5.0 ns left it unchanged, so the mend is in the RTL (a registered carry or a split accumulate). It is not made: it changes the base's RTL and so all three released layouts.
+- The base meets setup by 0.064 ns only through the routed ECO's buffer upsizing. Its worst paths are u_combine's accumulator add, the lane regeneration sums and u_lane_sum's amplitude, each within 0.4 ns of the period at detailed route. Placement's repair strings buf_1 cells on high-fanout selects (five in series on u_combine/read_select[3]), which the routed repair then has to undo.
+- The routed ECO (flow/routed_eco.tcl, stage 5_6_eco) reads its second round's timing from a second extraction in the same session, which reads far worse than the final stage's own extraction of the same database (-0.970 against -0.174 ns of slow setup on run r9's base); the stage's last timing lines are not a reading to trust. Its rules were each set on the misses of one run: the far-load rule (a buffer for loads more than 100 um from the driver), its fanout count without antenna diodes and its setup upsizing on run r9's base, and its clock rule (a buffer beside each far load group of a clock net over 0.16 ns at the slow corner, on in the compact derivative only) and scan-hop hold cells on run cp2's. The clock tree builder itself clusters sinks across macro stacks, which the routed ECO mends after routing.
 - flow/routed_eco.tcl repeats steps of the other routed stages: its set-up (checkpoint, SPEF, routing layers and incremental route) follows flow/clock_eco.tcl, its pin-name map flow/route_repair.tcl and its locked legalization flow/eco.tcl (the `duplicates` command lists the three pairs). Sharing them would change the earlier stages' scripts and so every stage after them.
-- No second macro arrangement of the derivative was tried: the first pass's overflow came from the scan order, which run cp2 changed, and cp2 closed on the first arrangement.
-- The derivative's pin and macro scripts share their first and last parts with the released ones (flow/pins_head.tcl, flow/pins_tail.tcl, flow/macros_head.tcl). Their pin-region steps still have the same shape with other figures (the `duplicates` command lists one such pair), since each places the pins against its own macros. The base's and the derivative's 2_1 to 2_3 databases and reports built with the shared parts were byte for byte those of the scripts before (base against an empty clone of 02be461, derivative against its run of the same day); the whole release rebuild has not yet been run on them.
-- flow/cts.tcl moves a lone heavy clock gate into an empty half of a sink split. An empty clone of commit 02be461, which holds that change, rebuilt A, B and C with every final DEF and netlist equal to run r7's; no release run has yet been made with it.
-- The ECO stage's own timing reading uses placement estimates on every net, and the final report's extraction is the first routed reading; sign-off then judges the revision. In run r6a the stage read +1.300 ns on revision B's new flop inputs and +2.113 ns on revision C's before routing, and sign-off found no path of either below the base's +0.12 ns. New loads on start nets are buffered when the start's extracted load or slew is above half the limit, a rule of thumb from one trial (runs/signoff-r6.rst), not a bound.
-- The routed repair (5_3) estimates its own new nets, then reads the previous stage's SPEF, which drops the estimate of every net that the SPEF does not name. The ECO stage no longer does this. In 5_3 the resizer estimates the nets it changes itself, and the stage's extracted checks afterwards passed in runs r5 and r6, but the stage's own "new nets estimated" line reads those nets without wire.
-- The flow's extraction reads setup about 0.19 ns worse and fast-corner hold about 0.06 ns worse than sign-off, since it takes the corners' capacitance 12% above and below the nominal extraction while sign-off extracts once with nominal rules. The routed repair decides on the flow's figures, so it is conservative.
+- The ECO stage may put a new flop into a scan chain behind a flop whose output reaches an SRAM input, which reroutes that flop's output net and can cut the SRAM input's hold; one build of revision C missed hold by 0.081 ns at u_bank_e1's B_DIN[24] so (runs/signoff-r9.rst). No rule keeps such predecessors out; whether a build avoids it depends on its chain order. The stage's driver sizing (a near-limit net that gains a load buffer gets a larger driver) can also make a flop that feeds an SRAM input faster and cut that input's hold.
+- The ECO stage's own timing reading uses placement estimates on every net, and the final report's extraction is the first routed reading; sign-off then judges the revision. New loads on start nets are buffered when the start's extracted load or slew is above half the limit, a rule of thumb from one trial (runs/signoff-r6.rst), not a bound.
+- The routed repair (5_3) estimates its own new nets, then reads the previous stage's SPEF, which drops the estimate of every net that the SPEF does not name. The resizer estimates the nets it changes itself, and the stage's extracted checks afterwards pass, but the stage's own "new nets estimated" line reads those nets without wire.
+- The flow's extraction reads setup about 0.2 ns worse and fast-corner hold about 0.06 ns worse than sign-off, since it takes the corners' capacitance 12% above and below the nominal extraction while sign-off extracts once with nominal rules. The routed repair decides on the flow's figures, so it is conservative.
 - The router can leave a double-width net open without a violation when it rips it up as a neighbour. Stage 5_4 and the ECO stage route those nets again on their own; other nets rest on the same router and on sign-off's LVS.
+- The derivative's pin and macro scripts share their first and last parts with the released ones (flow/pins_head.tcl, flow/pins_tail.tcl, flow/macros_head.tcl). Their pin-region steps still have the same shape with other figures (the `duplicates` command lists one such pair), since each places the pins against its own macros. No second macro arrangement of the derivative was tried.
 - The hand-off read-back (`make handoff`) links the views in OpenROAD and times them in OpenSTA, the tools of this flow; no other chip-level tool has read them. Its model-against-layout comparison uses the func SDC's clocks, loads and case analysis with zero port delays and no driving cells, so it checks the models' arcs, not the chip's port budgets.
 - The early models (`ulr_rx_CORNER_min.lib`) move each output table of the writer's model by one offset, the difference between the earliest and latest arrival at the SDC's load of 0.020 pF. The output stage is shared by both paths, but the offset is measured at that load only.
 - The block carries no metal fill, and its metal densities lie under the kit's global minimum on every layer (doc/integration.rst, metal fill). The chip's fill step must cover the block.
-- flow/synth.tcl stops at LANES = 1, where u_lane1 is missing, on a log command that this Yosys lacks; `make synth_lanes` supplies the command. The flow script is left as released so that the base rebuilds unchanged.
+- flow/synth.tcl stops at LANES = 1, where u_lane1 is missing, on a log command that this Yosys lacks; `make synth_lanes` supplies the command. The flow script is left as it is so that the base rebuilds unchanged.
 - Metal1 carries pin access and the rails only.
 - Up to five mutants survive the sign-off mutant check, depending on the run. No legal port sequence was found that shows any of them, so the bench has no new run for them, and each is proven equal to the original at its module's outputs with SymbiYosys (`make proofs_ingest_track` and `make proofs_combine_seq`, outside CI). formal/README.rst gives every assumption, the run times and the runs that must fail, which did.
   - u_ingest.store stuck at 1 in the even write enable (base, revision B): the mutant's extra writes never reach a word that a lane reads (k-induction at 12, 24 and 4 steps on the original block, with the extra writes as a shadow that a 1-step induction miter ties to the generated mutant). It assumes rst_n released as the synchronizer releases it with scan_mode low, scan inputs at 0, equal bank contents at the start, and free inputs in place of the sample FIFO, memories, register block and the units downstream.
   - host_op bit 0 stuck at 0 in u_track's read compare (all three): equal at the tracking unit's outputs (PDR invariant and an 8-step k-induction miter), assuming the register port's protocol (reg_req held until reg_ack, then low), one free read-data input for both copies, and an estimate's user below 48, as the sequencer's scan of users 0 to 47 gives it (without that, the 48-word repetition array is read out of range and the two copies differ in X).
   - the ``|capture_tag`` term of u_combine's clock-gate enable inverted (all three): equal at the combiner's outputs (8-step k-induction), assuming reset low in the first step, no sum while a result is held (the combiner's own overrun assertion), the grid write port compared only while a grid bank is enabled, and the clock-gate cell's function.
-  - u_cordic.busy without its reset (base): equal at the tracking unit's outputs (8-step k-induction on the host_ack model, with the CORDIC's state asserted equal while a tracking update waits for it), under the host_ack proof's assumptions. Run r8's sign-off left it a survivor; the continuous-integration run of commit 3776616 found it equivalent by the tool's own check.
+  - u_cordic.busy without its reset (base): equal at the tracking unit's outputs (8-step k-induction on the host_ack model, with the CORDIC's state asserted equal while a tracking update waits for it), under the host_ack proof's assumptions.
   - u_seq.pass_gated without its reset (revisions B and C): equal at the sequencer's outputs with window_off compared only outside reset (8-step k-induction), and the lanes never clock window_off in the step after a reset (4-step k-induction), with scan_mode and scan_en low.
   Each proof reads the RTL of every revision in which its mutant survives (u_combine is the same file in all three, and u_seq and u_lane the same in B and C). The runs that must fail are in make for the base; some were run once on the revisions by hand (formal/README.rst). The proofs are on single modules, at LANES = 2 and in functional mode; scan shift and capture are not covered, and the first mutant makes extra memory writes, so it is equal in function and not in power.
+- formal/ingest_track.mk writes each mutant copy by a rule of the same shape as the others (the `duplicates` command lists the CORDIC copies against the host_ack copies); each names its own line and text.
 - The sign-off bench builds only LANES = 2. LANES = 1 runs the same twelve cases in `make bench_lanes1`, with results from the model at that size, and is synthesized by `make synth_lanes` but not laid out.
 - The interface leaves STATUS [3] after chan_rst_n open when one of the last eight samples accepted was at full scale, so the bench checks the flag after such a reset only after a clear late enough to follow every allowed pop.
 - The repetition count is 7 bits, so the slot within a transmission, and with it c(n), runs over 2,048 slots (128 repetitions of a 16-slot block) and then wraps. The bench's cases reach slots 0 to 18 of a transmission; the count over 2,100 slots is checked in the model's self-checks only, and the sign-off mutant draw has no mutant in the repetition or reference-sequence logic that the bench leaves uncaught.
-- The sign-off bench's twelve runs took 44 to 53 s together on this machine while layout runs shared it, over the 40 s that keeps the gate-level and mutant checks quick; on a lightly loaded machine they took 36 to 40 s.
-- The base meets setup by 0.064 ns only through the routed ECO's buffer upsizing (run r9). Its worst paths are u_combine's accumulator add, the lane regeneration sums and u_lane_sum's amplitude, each within 0.4 ns of the period at detailed route. Placement's repair strings buf_1 cells on high-fanout selects (five in series on u_combine/read_select[3]), which the routed repair then has to undo.
-- formal/ingest_track.mk writes each mutant copy by a rule of the same shape as the others (the `duplicates` command lists the CORDIC copies against the host_ack copies); each names its own line and text.
-- The ECO stage may put a new flop into a scan chain behind a flop whose output reaches an SRAM input. In run r9 that rerouted u_lane0/wr_data[24] and left revision C 0.081 ns short of hold at u_bank_e1's B_DIN[24]; run r9b's chain order avoided it by chance. A rule against such predecessors was written and taken back unrun (runs/signoff-r9.rst).
-- The ECO stage's driver sizing (a near-limit net that gains a load buffer gets a larger driver) can also make a flop that feeds an SRAM input faster and cut that input's hold; revision C of run r9b sized two u_ingest fill_data flops so and passed hold at sign-off.
+- The sign-off bench's twelve runs take over the 40 s that keeps the gate-level and mutant checks quick when layout runs share the machine (160 and 181 s for the revisions in run r10, 40 s for the base); on a lightly loaded machine they took 36 to 40 s.
 - The IR figure feeds every TopMetal1 pin shape of each supply as an ideal source, so the chip's own share of the drop comes on top.
 
 ## Layout
@@ -125,17 +115,17 @@ The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make ci
 
-runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, the four NPUSCH runs at both sizes (`make bench_npusch`), the model's self-checks (`make model_check`), the design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. Fresh clones passed it on 4 threads: commit c51bf52 (release 1.2) in 518 s beside the release run and commit 760e073 in 501 s, both with an empty HOME, and commit 515c6ac, with the derivative's placement, floorplan check and early run, in 1,009 s (`make THREADS=4 ci` in a fresh clone, HOME not emptied).
+runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, the four NPUSCH runs at both sizes (`make bench_npusch`), the model's self-checks (`make model_check`), the design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. A fresh clone of commit a0c47ce passed it with an empty HOME on 4 threads in 876 s, beside release run r10.
 
 ## Sign-off and hand-off
 
     make THREADS=8 signoff
 
-builds the base from the RTL to the GDS wherever a stage's inputs changed, starts `signoff run signoff/ulr_rx.toml` into `build/signoff/full` (log in `build/signoff/full.log`), builds revision B and then revision C and starts each one's sign-off run as soon as its layout is there, and then runs the project's own checks on all three: the four-state simulation (xprop), the scan shift simulation through every chain, the clock-tree check (insertion, skew and SRAM clock offset), the targets check (outline, utilization, pins, macros, routing layers, turnaround, symbol time, one-cycle accumulators) and the scan-chain check. A revision's checks write to `build/checks/eco1` or `build/checks/eco2`. Each sign-off run's record check compares its figures with runs/signoff.csv; `SIGNOFF_FLAGS=--record` writes that file anew instead, for a change that is meant to move a recorded figure. The lock check compares the limits with the locked copy where the checkout has one beside it. `THREADS` (8) sets the flow's threads and `SIGNOFF_CORES` (5) each sign-off run's cores. In run r7 on this machine (15 cores, partly shared with other runs) the base took 1 h 47 min to its final database (detailed routing 50 minutes, the routed repair 21), an ECO stage 12 to 14 minutes in two sessions (flow/eco.tcl, then flow/eco_route.tcl) and a sign-off run about 30 minutes, and the whole `make signoff` from an empty checkout 2 h 51 min. Run r6's `make final` took 2 h 13 min beside other runs, with detailed routing at 57 minutes. A loaded or slower machine takes much longer, so start a release run at the start of a session.
+builds the base from the RTL to the GDS wherever a stage's inputs changed, starts `signoff run signoff/ulr_rx.toml` into `build/signoff/full` (log in `build/signoff/full.log`), builds revision B and then revision C and starts each one's sign-off run as soon as its layout is there, and then runs the project's own checks on all three: the four-state simulation (xprop), the scan shift simulation through every chain, the clock-tree check (insertion, skew and SRAM clock offset), the targets check (outline, utilization, pins, macros, routing layers, turnaround, symbol time, one-cycle accumulators) and the scan-chain check. A revision's checks write to `build/checks/eco1` or `build/checks/eco2`. Each sign-off run's record check compares its figures with runs/signoff.csv; `SIGNOFF_FLAGS=--record` writes that file anew instead, for a change that is meant to move a recorded figure. The lock check compares the limits with the locked copy where the checkout has one beside it. `THREADS` (8) sets the flow's threads and `SIGNOFF_CORES` (5) each sign-off run's cores. In run r10 on this machine (15 cores, shared with the continuous-integration check and the proofs in its first 20 minutes) the base took 2 h 14 min to its final database (detailed routing 54 minutes, the routed repair 25, the routed ECO 18), an ECO stage 25 minutes in two sessions (flow/eco.tcl, then flow/eco_route.tcl), a sign-off run 36 to 50 minutes, and the whole `make signoff` from an empty checkout 4 h 8 min. A loaded or slower machine takes longer, so start a release run at the start of a session.
 
-The flow's stages after detailed routing are the routed repair (5_3, extracted electrical and timing repair, SRAM clock edits and an incremental route), the trunk reroute (5_4, every net with a non-default rule routed again on its own) and the last SRAM clock stage (5_5), then fill and the GDS.
+The flow's stages after detailed routing are the routed repair (5_3, extracted electrical and timing repair, SRAM clock edits and an incremental route), the trunk reroute (5_4, every net with a non-default rule routed again on its own) the last SRAM clock stage (5_5) and the routed ECO (5_6_eco, far-load buffers for slew, capacitance and fanout, and buffer upsizing on failing setup paths), then fill and the GDS.
 
-`make handoff` (18 minutes in run r7) writes, for each revision, the LEF, the Liberty models of each corner with an early model for hold beside each, the netlist, the SPEF of each corner and the SDC of each mode, and then reads each revision's views back as the chip level will (doc/integration.rst, read-back): four instances linked and placed on a floorplan at each corner, the models timed against the routed netlist with its SPEF, the abstract's pins and obstructions against the GDS, and the metal density. A failed comparison fails the target; `make handoff_tamper` shows it failing on a tampered copy of the views.
+`make handoff` (6 minutes for the views and about 7 minutes a revision for the read-back in run r10) writes, for each revision, the LEF, the Liberty models of each corner with an early model for hold beside each, the netlist, the SPEF of each corner and the SDC of each mode, and then reads each revision's views back as the chip level will (doc/integration.rst, read-back): four instances linked and placed on a floorplan at each corner, the models timed against the routed netlist with its SPEF, the abstract's pins and obstructions against the GDS, and the metal density. A failed comparison fails the target; `make handoff_tamper` shows it failing on a tampered copy of the views.
 
 ## Compact derivative
 
@@ -145,8 +135,6 @@ builds ulr_rx-compact from revision C's source copy in build/compact (`make comp
 
 ## Releases
 
-Release 1.2 is commit c51bf52, signed off by run r7 (runs/signoff-r7.rst): one `make THREADS=8 signoff` in an empty checkout of that commit, then `make handoff` in the same checkout. It holds the layouts of release 1.1 byte for byte, with the LANES = 1 bench, the hand-off read-back and the early models, and the proofs of the combiner and sequencer mutants. The proofs of the ingest and tracking-unit mutants, on the base and on the revisions, landed after it (commits 3ece25c to 415d4a1). The commits after c51bf52 up to 6e10e6b hold proofs with the Makefile's include of their fragment, records and documents only. From 6e10e6b on, the compact derivative's commits change shared stage scripts (the settings-file hook, the macro and pin scripts' shared parts, flow/cts.tcl, flow/scan_stitch.tcl, flow/final.tcl) in ways meant to leave A, B and C unchanged; the status above says which rebuilds have shown it.
+Release 1.3 is run r10 at commit a0c47ce (runs/signoff-r10.rst): one `make THREADS=8 SIGNOFF_FLAGS=--record signoff` in an empty checkout of that commit, then `make THREADS=8 handoff` in the same checkout. It is the first release of the repaired RTL (the clk-stopped chan_rst_n reset and NPUSCH format 1 reception as 3GPP TS 36.211 sends it), with the base, revisions B and C, their GDS and their hand-off views. The read-back of the views ran with the script of commit 8ada82d; the other commits after a0c47ce hold only records and documents.
 
-Release 1.1 is commit 605b84a, which adds run r6's records (runs/signoff-r6.rst): the base and revisions B and C of run r6, each signed off, with their GDS, and with the LEF, Liberty of each corner, netlist, SPEF of each corner and SDC of each mode of all three built by `make handoff` (doc/integration.rst). Run r6 ran at commit 3fbc3d9; the commits after it hold only its records and documents. Its figures are the tables above.
-
-Release 1.0 was commit 114421d: the base alone, from run r5, while the ECO stages were not closed. Run r6 rebuilt that base byte for byte, so release 1.1's base is release 1.0's.
+Release 1.2 is commit c51bf52, signed off by run r7 (runs/signoff-r7.rst), on the RTL before the repair. Release 1.1 is commit 605b84a (run r6, runs/signoff-r6.rst), and release 1.0 was commit 114421d, the base alone from run r5.
