@@ -12,7 +12,7 @@ Release 1.3 is commit a0c47ce. Run r10 was one `make THREADS=8 SIGNOFF_FLAGS=--r
 
 The compact derivative ulr_rx-compact is not signed off on the repaired RTL. Its run cp3 (`make THREADS=6 SIGNOFF_FLAGS=--record signoff_compact`, commit f88c68d) fails setup by 0.411 ns on u_combine's accumulator add, which is listed in signoff/pending, and its clock-tree check fails the SRAM clock window at three pins (Open items). Its last signed-off layout is run cp2, on the RTL before the repair (runs/compact-floorplan.rst).
 
-`.ci/run` passed on a fresh clone of commit a0c47ce with an empty HOME in 876 s, on 4 threads beside run r10; the later commits change the read-back script, which CI does not run, and documents. `make handoff_tamper` failed on its tampered copy of the base's views, as it must. The mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`) passed on the RTL of a0c47ce in 320 s.
+`.ci/run` passed with an empty HOME on 4 threads on fresh clones of commit a0c47ce (876 s, beside run r10) and of commit 827493b (1,212 s), which has the read-back fix and run r10's records; later commits change only this README. `make handoff_tamper` failed on its tampered copy of the base's views, as it must. The mutant proofs (`make proofs_ingest_track`, `make proofs_combine_seq`) passed on the RTL of a0c47ce in 320 s.
 
 RTL freeze: the RTL was frozen at commit 641d097, with the outline (2,534.40 x 1,689.66 um core, 2,574.72 x 1,735.02 um die), which the floorplan takes as fixed numbers. Changes after freeze, each with its reason (the first two in commit 97b21cb, the others in commits 8c137cc to 4288ce7):
 
@@ -115,7 +115,7 @@ The installed `signoff` command is the project's sign-off; only its SIGNOFF PASS
 
     make ci
 
-runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, the four NPUSCH runs at both sizes (`make bench_npusch`), the model's self-checks (`make model_check`), the design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. A fresh clone of commit a0c47ce passed it with an empty HOME on 4 threads in 876 s, beside release run r10.
+runs the sign-off command's lock, design, bench, coverage and mutant checks, the bench at LANES = 1, the four NPUSCH runs at both sizes (`make bench_npusch`), the model's self-checks (`make model_check`), the design and bench checks on both ECO revisions' patched copies, the flow through detailed placement, the early sign-off run on the placed database and the floorplan check, and the same placement, floorplan check and early run for the compact derivative. `.ci/run` installs what is missing and calls it. A fresh clone of commit 827493b passed it with an empty HOME on 4 threads in 1,212 s.
 
 ## Sign-off and hand-off
 
